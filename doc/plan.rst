@@ -1,0 +1,464 @@
+===========================
+Euclase-EFD specification
+===========================
+
+Euclase-EFD is the elephant-flow detector of a data-center switch. One detector serves four of the switch's
+eight 800 Gb/s ingress pipelines. It counts the packets and bytes of each flow in a four-stage count-min table,
+keeps a flow-state entry for each flow index, and steers each packet to the priority queue or to the bulk queue
+of the traffic manager. A heavy flow is moved to the bulk queue only once none of its packets remain in the
+priority queue, which keeps each flow in order.
+
+The design is built in ASAP7 for a 1.2 GHz core clock (833 ps). At 84-byte minimum frames an 800 Gb/s pipeline
+carries 1.19 Gpps, which sets that clock. The top level ``efd_top`` holds four instances (``u_part0`` to
+``u_part3``) of one hardened partition ``efd_part``. Partition k is stage k of the count-min table. The
+sustained rate is four updates per cycle, with no backpressure once the tables are initialized.
+
+Ports, field layouts, registers and the outcome of colliding requests are specified in "Euclase-EFD interface".
+
+Function
+========
+
+Each cycle, each of the four lanes can present one 128-bit descriptor (flow key, length and sequence tag). The
+top hashes the 104-bit key with four H3 hashes of 16 bits, one for each stage, and with a fifth H3 hash of 10
+bits that selects the flow-state entry. The updates of all four lanes (valid, stage hash and length) are sent to
+all four partitions with the epoch tag of their descriptors.
+
+A partition adds one packet and the length to one bucket of its stage, and returns two bits for the update:
+packet count over its threshold, and byte count over its threshold, both taken after the add. The top ANDs the
+four stages. A descriptor is heavy when all four stages set the packet bit or all four set the byte bit. The
+flow-state entry of the descriptor's flow is then read, the decision is made and the entry is written back. The
+decision leaves on the steering port with the flow index and the sequence tag.
+
+The traffic manager reports each packet that leaves its priority queue with a dequeue notice, at up to two
+notices a cycle. A notice decrements the count of packets outstanding in the priority queue for that flow.
+
+Each partition also carries one pipeline's 512-bit enqueue bus from its north edge to its south edge through two
+flop stages. The bus is unrelated to the rest of the function.
+
+Units
+=====
+
+================================  =========  =============================================================
+Module                            Level      Function
+================================  =========  =============================================================
+``efd_part``                      partition  Update input register, bank select, banks, release rings,
+                                             drop counter, zero sweep, enqueue stages
+``efd_bank``                      partition  Request queue with merging, read-modify-write pipeline with
+                                             forwarding, epoch clear, saturating add, compare, scrub
+``efd_release``                   partition  Release slots of one lane, emptied at the fixed edge
+``efd_enq_stage``                 partition  One 513-bit enqueue stage, data clock-gated by its input valid
+``efd_top``                       top        Descriptor and update registers, delay lines, steering outputs,
+                                             reset synchronizers
+``efd_hash``                      top        One H3 hash (XOR matrix)
+``efd_epoch``                     top        Epoch counter
+``efd_flow_table``                top        Flow-state macros and pipelines, notice buffer, decisions
+``efd_axi_regs``                  top        AXI4-Lite slave on ``axi_clk``, register file in ``clk``
+``efd_tap``                       top        IEEE 1149.1 TAP controller, instruction and data registers
+``efd_mbist``                     both       March C- engine for a group of macros
+``efd_sram``                      both       Wrapper of ``fakeregfile_128x64`` with the BIST multiplexer
+``efd_clock_gate``                both       Wrapper of the integrated clock gate
+``efd_sync``, ``efd_reset_sync``  both       Two-flop synchronizer, and reset synchronizer with
+                                             asynchronous clear and test-mode bypass
+================================  =========  =============================================================
+
+Cycle plan
+==========
+
+Edge 0 is the ``clk`` edge at which a descriptor is accepted. The decision leaves 14 edges later, with or
+without contention, against the specification's limit of 15 cycles.
+
+=======  =====  ==========================================================================
+Edge     Level  Stage
+=======  =====  ==========================================================================
+0        top    Descriptor input register
+1        top    Four stage hashes and the flow-index hash, epoch of the descriptor taken
+2        top    Update register, one copy placed beside each partition
+3        part   Update input register at the west edge
+4        part   Bank select, merge into or write to the bank's request queue
+5 to 8   part   Queue head drives the SRAM read address (edge 5 plus a wait of 0 to 3)
+6 to 9   part   Read data registered
+7 to 10  part   Forwarding, epoch clear and saturating add into the count register
+8 to 11  part   Row written, threshold compare into the lane's release slot
+11       top    Flow-state read address, flow index taken from the top's delay line
+12       part   Release of the slot for edge 3, result output register at the west edge
+12       top    Flow-state read data registered
+13       top    Four-stage AND, decision and new entry (forwarded)
+14       top    Steering output register, new entry written
+=======  =====  ==========================================================================
+
+A partition releases each result nine edges after its update input register. The four stages of one descriptor
+therefore reach the top on the same edge and nothing is reordered. The release edge follows from the queue depth
+d. With the longest wait of d - 1 cycles, the last compare is at edge 7 + d and the release at edge 8 + d. The
+decision leaves two edges later, at 10 + d. With d = 4 that is edge 14, one cycle inside the limit. A queue of
+five would meet the limit with no margin.
+
+Counting table
+==============
+
+A bucket is one 64-bit row: epoch tag (8 bits), packet count (24 bits) and byte count (32 bits). A partition
+holds ``NUM_BANKS`` banks of 128 rows, one ``fakeregfile_128x64`` macro each. The bank of an update is
+``(hash[15:7] * NUM_BANKS) >> 9`` and its row is ``hash[6:0]``. The same hash serves any count from 6 to 12
+banks. By default ``NUM_BANKS`` is 8, and it is set within that range after the trial synthesis to bring the
+placed total nearest 110,000 cells. The rate stays four updates per cycle at any bank count, and drops rise as
+banks fall.
+
+Request queue
+-------------
+
+Each bank has a request queue of four entries. Up to four lanes can write it in one cycle, and it issues one
+entry a cycle to the bank's read port. Lanes are taken in order 0 to 3. An update whose row already waits in the
+queue, not yet issuing, merges into that entry if both carry the same epoch tag. Lanes of one cycle that share a
+row merge with each other in the same way. An entry holds up to four updates, with a packet increment, a byte
+sum and the result slots of its updates. One flow at line rate therefore takes one queue place, not one a cycle.
+An update that can neither merge nor find a free place is dropped. It is counted in the partition's 32-bit
+saturating drop counter and returns both result bits clear with its drop flag set.
+
+Four places served one a cycle bound the wait at three cycles, which the fixed release edge needs. Nothing takes
+the read port ahead of the queue, and a forced scrub is placed in the queue as an ordinary entry, so the bound
+holds in all cases.
+
+Read-modify-write
+-----------------
+
+The head of the queue drives the read address. The read data is registered, and in the next cycle the bank takes
+the forwarded row of any of the three younger writes to the same row, clears the bucket if its tag differs from
+the update's epoch tag, and adds the packets and bytes with saturation at 24 and 32 bits. The row is written one
+edge later with the update's epoch tag. This add-and-forward loop closes in one cycle from the count register
+back to itself, starting from registered read data. The macro returns old data when a row is read and written on
+the same edge, and forwarding covers all three writes in flight.
+
+Every update merged into an entry reports the counts after the whole entry's add. The packet bit is set when the
+new packet count exceeds the packet threshold, and the byte bit when the new byte count exceeds the byte
+threshold.
+
+Scrub
+-----
+
+The 8-bit tag wraps after 256 epochs. A bucket left idle for a multiple of 256 epochs would otherwise keep its
+old count. Each bank therefore scrubs. A scrub reads the row at the bank's row pointer (0 to 127, wrapping),
+through the same pipeline and forwarding, and writes it back cleared when its tag is not the current epoch. A
+scrub uses a free read slot, which is a cycle in which no entry issues. A bank that has had no free read slot
+for 256 cycles places a scrub entry in its request queue. The due scrub takes its place before the lanes of that
+cycle, and a scrub entry never merges with updates.
+
+The worst case for a full pass is one scrub every 257 cycles, 128 x 257 = 32,896 cycles. With the epoch length
+at its minimum of 1,024 cycles, a pass ends within 33 epochs, far inside the 255 epochs before a tag repeats. A
+cleared bucket is all zeros, which is correct under any tag.
+
+Zero sweep
+----------
+
+After a core reset and after BIST, all banks and flow-state macros are written with zeros over their 128 rows,
+and a flow clear does the same to the flow-state macros. No port accepts traffic until the sweep has ended. It
+takes 128 cycles.
+
+Flow-state table
+================
+
+The flow-state table holds 4,096 entries of 16 bits, four to a 64-bit row, in eight macros. An entry holds the
+queue (0 priority, 1 bulk), a 2-bit epoch tag and a 13-bit count of packets outstanding in the priority queue. A
+count of 8,191 marks the count as lost. The flow index is the lane (2 bits) and the 10-bit flow hash. Lane k
+owns macros 2k and 2k + 1 and makes at most one decision a macro per cycle.
+
+Each macro has one read-modify-write pipeline with three-deep forwarding, like a bank. A decision whose row is
+among the three writes in flight takes its row from the forwarding path and skips the read. The decision follows
+this table, where a tag is recent when it equals the descriptor's epoch tag or the one before it (modulo 4).
+
+=============================  =====  ====================  ============================
+Entry                          Heavy  Decision              New entry
+=============================  =====  ====================  ============================
+priority, count 0              yes    bulk                  bulk, count 0
+priority, count 0              no     priority              priority, count 1
+priority, count 1 to 8,190     any    priority              count + 1 (8,191 is lost)
+priority, lost                 any    priority              unchanged
+bulk, recent tag               any    bulk                  bulk
+bulk, older tag                any    as priority, count 0  as priority, count 0
+=============================  =====  ====================  ============================
+
+Each decision writes the descriptor's epoch tag into the entry. A bulk entry thus returns to priority only after
+a whole epoch in which its flow sent nothing. A dropped update counts as not over, and a drop can delay a
+demotion but cannot cause one. The 2-bit tag can alias after four idle epochs, which only keeps a bulk entry in
+bulk longer.
+
+A lost entry never ages. It stays in priority until a flow clear or a core reset, because its true count is
+unknown and a demotion could reorder the flow. A heavy flow whose priority packets never drain stays in
+priority, which is the intended behaviour.
+
+Dequeue notices
+---------------
+
+Notices from both ports wait in one buffer of 16 entries, in which notices for one flow share an entry. A notice
+decrements its entry's count. A notice that finds zero leaves it at zero and is counted as a notice error, and a
+notice leaves a lost entry unchanged.
+
+The macro has one write port, which a decision always takes. Each buffered notice for the row that a decision
+reads is folded into that decision's write and applied after the decision. A notice issues alone only in a cycle
+in which no decision uses its macro, and notices issue in any order. One flow at line rate, whose notices all
+hit its row, cannot starve the notice port. Notices for other rows of a busy macro are bounded as well. Once a
+buffered notice has waited 128 cycles, the top holds ``desc_ready`` of the lane that owns its macro low for one
+cycle, and again every 16 cycles while it still waits. The gap that this leaves in the lane's decisions lets the
+notice issue.
+
+Protocol models
+---------------
+
+The flow-state protocol was model-checked in Murphi before its RTL was written (``make model``).
+``model/flow_messages.m`` treats decisions and notices on one flow's entry as messages, and a message that a
+state does not expect is an error. ``model/flow_pipeline.m`` steps one macro's pipeline edge by edge with the
+notice buffer, the forwarding path, the single write port and the starvation hold, and checks that each count
+equals the packets outstanding. It is cut down to two rows of two flows, counts that are lost at 3, a buffer of
+two places and a starvation limit of 3 cycles, and it leaves out the epoch tags, so aging is not checked there.
+Heaviness is a free choice at each decision.
+
+Clocks, resets and modes
+========================
+
+============  ==============================================  ========  ===========================
+Clock         Source                                          Period    Domain
+============  ==============================================  ========  ===========================
+``clk``       port ``clk``                                    833 ps    function at both levels,
+                                                                        register contents
+``axi_clk``   port ``axi_clk``, ``clk`` divided by two        1,667 ps  AXI4-Lite channel logic
+              outside the block, rising edges aligned
+``tck``       port ``tck``, asynchronous to both              20 ns     TAP
+============  ==============================================  ========  ===========================
+
+``axi_clk`` is declared as a clock generated from ``clk`` at its port, and paths between the two are timed as
+synchronous. The sinks of the two trees that exchange data are balanced within 30 ps. The run bit and test mode
+reach ``clk`` through two-flop synchronizers. The BIST results reach ``tck`` the same way and are static when
+the TAP reads them.
+
+Each functional domain has a reset of its own, asserted asynchronously and released through a two-flop reset
+synchronizer in its domain: ``rst_n`` for ``clk`` and ``s_axi_aresetn`` for ``axi_clk``. Both synchronizer flops
+clear asynchronously, are left out of scan, and are bypassed by the reset port in test mode. Each ready output
+is ANDed with the synchronizer output of its domain and falls in the cycle in which reset is asserted. The TAP
+controller, its instruction register and its test-mode and run bits clear asynchronously from ``trst_n``, and
+the TAP resets with ``tck`` stopped. All other flops have a synchronous reset from a synchronizer output, or
+none, because no ASAP7 scan flop has an asynchronous reset. Inside a partition, ``rst_n`` is the top's
+synchronized core reset.
+
+The valid flops of the enqueue bus have no reset and are always clocked. A core reset does not interrupt the
+bus. The behaviour of each reset alone is given in "Euclase-EFD interface, Resets".
+
+===========  ===================================  ========  ===========  ========
+Mode         Setting                              ``clk``   ``axi_clk``  ``tck``
+===========  ===================================  ========  ===========  ========
+``func``     test mode 0, ``scan_en`` 0           833 ps    1,667 ps     20 ns
+``mbist``    BIST select of all SRAM wrappers     833 ps    1,667 ps     20 ns
+``shift``    ``scan_en`` 1, test mode 1           10 ns     10 ns        20 ns
+``capture``  ``scan_en`` 0, test mode 1           833 ps    1,667 ps     20 ns
+===========  ===================================  ========  ===========  ========
+
+Case analysis for test mode is set on the output pin of the TAP's test-mode register. Timing is signed off at
+SS, 0.63 V and 100 C with 5% OCV, and hold also at FF.
+
+Clock trees and partition budgets
+---------------------------------
+
+One ``clk`` tree is rooted at the die centre and reaches the four partition clock pins and the spine.
+``axi_clk`` and ``tck`` have small trees of their own. Macro clock pins hang on the register tree.
+
+The partition's clock tree adds an insertion delay L_p between its clock pin and its flops, about 200 ps at the
+slow corner. The top's tree is balanced to the partitions' internal sinks and reaches each partition clock pin
+L_p earlier than the top's flops. Registers on both sides of the boundary are then clocked together. A
+partition's port budgets are counted from the mean clock arrival at its registers, which is the top's too, so
+L_p drops out of the budgets. Without this balance the upper partitions' enqueue outputs fail setup for any L_p
+above about 180 ps, and each path from the top into a partition needs about 110 ps of hold padding at the fast
+corner.
+
+A path across the boundary has one cycle less the setup uncertainty, 833 - 25 = 808 ps. The share outside the
+partition follows from what lies there. Controls and updates come from top registers placed beside the west edge
+and get 400 ps, which leaves 408 ps inside. The thresholds come from the register file further along the spine
+and get 500 ps (308 ps inside). Results feed the four-stage AND and the decision, the longest logic on the top's
+side, and get 550 ps (258 ps inside). Status outputs get 450 ps (358 ps inside). The enqueue ports take the
+top's budgets plus 120 ps for the M7 wire across a partition (up to 90 um) and the port buffer. In shift, the
+lockup latch at a chain's entry passes data from the falling edge, so ``scan_in`` arrives 5.5 ns into the 10 ns
+cycle.
+
+======================================================  ======================================  ===========
+Partition ports                                         Outside the partition                   Budget
+======================================================  ======================================  ===========
+``rst_n``, ``upd_*``, ``drop_clear``, ``mbist_run``,    top registers beside the west edge      in 400 ps
+``test_mode``
+``cfg_*``                                               register file                           in 500 ps
+``res_*``                                               wire, four-stage AND, decision          out 550 ps
+``drop_count``, ``init_done``, ``mbist_done``,          register file and TAP synchronizers     out 450 ps
+``mbist_fail``
+``enq_in_*``                                            the top's 330 ps and 120 ps of wire     in 450 ps
+``enq_out_*``                                           the top's 375 ps and 120 ps of wire     out 495 ps
+``scan_in`` (``shift``)                                 lockup latch open from 5 ns             in 5.5 ns
+``scan_out`` (``shift``)                                the top's scan budget                   out 4 ns
+``scan_en`` (``shift``)                                 the top's 4 ns and its buffer tree      in 5 ns
+======================================================  ======================================  ===========
+
+Floorplan
+=========
+
+Partition
+---------
+
+The partition is a 2:1 rectangle with its long edges north and south, sized for 53% utilization (standard cells
+with scan and the macros, over the core). The figures below are estimates, before trial synthesis, and the last
+column is kept for the trial synthesis, which sets the final outline.
+
+=================================================  ==============================  ===============
+Item                                               Estimate, before trial          Trial synthesis
+                                                   synthesis
+=================================================  ==============================  ===============
+Scan flops, 5,500 at 0.365 um2                     2,005 um2                       not yet run
+Other logic cells, 17,500 at 0.075 um2             1,313 um2                       not yet run
+SRAM hold buffers, 8 x 80 inputs x 2 at 0.075 um2  96 um2                          not yet run
+Growth in layout, 8% of the cells                  273 um2                         not yet run
+Macros, 8 x 8.36 x 33.6 um                         2,247 um2                       not yet run
+Core at 53%                                        5,933 / 0.53 = 11,195 um2       not yet run
+Outline, 2:1                                       about 150 x 75 um               not yet run
+=================================================  ==============================  ===============
+
+The eight macros (1R1W, pins on their west side on M4, obstructions on M1 to M4) form one row across the middle
+in four facing pairs, with each pair's bank logic between them. Rows narrower than 14 um beside a macro get no
+tap cells. A gap beside a macro is therefore 14 um or more, or closed. The macros take 33.6 um of the 75 um
+height, which leaves about 20 um above and below. Enqueue stage 1 (513 flops, about 190 um2, five rows) lies
+along the north edge and stage 2 along the south edge. The bus crosses the macro row on M5.
+
+Update input and result output logic lies along the west edge. The west edge carries 260 pins, which at five M4
+tracks apiece (0.24 um) take 62 um of its 75 um. The north and south edges carry 513 pins each, which at four M5
+tracks apiece (0.19 um) take 99 um of 150 um. The partition routes on M1 to M6. Its grid has M1 and M2 rails, M5
+straps and M6 straps, and its supply pins are on M6.
+
+Top
+---
+
+The top is a 2 x 2 array of partitions with a vertical spine in the middle. The left partitions are mirrored
+about the y axis to bring all four west edges to the spine. The spine holds the top logic north to south in
+data-flow order: descriptor registers and hashes, the update registers at the centre where the four west edges
+meet, then the flow-state table with its eight macros, the decisions and the dequeue notices at the south edge.
+The channel between upper and lower partitions is plain and 12 um high, the specification's largest.
+
+The spine holds about 5,000 scan flops and 13,000 other cells (estimate, before trial synthesis). Their cells
+take 1,823 + 975 + 96 = 2,894 um2, 3,125 um2 with 8% growth, and 2,247 um2 of macros, which needs 10,136 um2 at
+53%. Over the array height of 2 x 75 + 12 = 162 um the spine is 63 um wide. The flow-state macros fit in two
+rows of two facing pairs, 47 um wide and 67 um high, at the spine's south end.
+
+The north and south die edges each get a 5 um strip for port buffers. The north edge carries the descriptor
+ports and the four enqueue inputs, 2,572 ports over 363 um, one every 0.14 um against 3,780 places at every
+second M5 track. The south edge carries the steering, notice, enqueue output, AXI, TAP and scan ports. Each
+lower partition's enqueue input comes in on M7 over the partition above it, and each upper partition's output
+leaves on M7 over the partition below.
+
+====================================  ==========================================
+Die                                   Estimate, before trial synthesis
+====================================  ==========================================
+Width, 150 + 63 + 150 um              363 um
+Height, 5 + 75 + 12 + 75 + 5 um       172 um
+Area                                  0.062 mm2
+====================================  ==========================================
+
+The top routes signals on M1 to M7 and uses M8 and M9 for power only. M7 straps over the partitions join their
+M6 supply pins.
+
+Power and IR drop
+=================
+
+The peak workload is four descriptors and two dequeue notices each cycle on random flows, with updates for all
+banks. Power is estimated at the typical corner (0.70 V).
+
+=============  ================================================================  ========
+Part           Basis                                                             Estimate
+=============  ================================================================  ========
+Macros         40 x 2 mW, as the specification counts them                       80 mW
+Clock          about 27,000 flops at 2.5 fF each (pin, tree wire and buffers)    40 mW
+Enqueue buses  2,052 bits, half toggling, about 18 fF a bit                      11 mW
+Other logic    about 83,000 cells at 0.24 uW                                     20 mW
+Total          peak workload                                                     151 mW
+=============  ================================================================  ========
+
+The kit's macro view carries an internal power of its own, which must not be counted on top of the 2 mW. A
+partition takes about 31 mW (2.8 W/mm2 over its outline) and the spine about 27 mW. The grids are designed for 3
+W/mm2. At 0.70 V the peak current is 216 mA, about 22 mA for each of the ten supply bumps that a 50 um pitch
+gives over the die (21 bump sites).
+
+The specification limits static IR drop to 3% per rail at 1.25 times peak. Static drop scales with current, so
+at the peak workload itself the limit is 3 / 1.25 = 2.4%. The drops of the two levels add, and the limit is
+shared where the resistance lies.
+
+============================================  =======  =========  =======
+Share at peak                                 Percent  At 0.70 V  Current
+============================================  =======  =========  =======
+Partition, M6 pins to cells                   0.4%     2.8 mV     44 mA
+Top, bumps to partition pins and spine cells  2.0%     14.0 mV    216 mA
+============================================  =======  =========  =======
+
+The top's grid is fed from bumps on a 50 um pitch, modelled as feed areas over each whole bump pad, with wide M8
+and M9 straps and multi-cut vias. IR drop is checked at the first placement of each level, and
+``scripts/ir_report.tcl`` reports it at 1.25 times peak.
+
+Test
+====
+
+Scan
+----
+
+All flops of the ``clk`` and ``axi_clk`` domains are scanned, except the TAP flops, both flops of each reset
+synchronizer and the first flop of each synchronizer. Clock gates are integrated clock gate cells behind a
+wrapper, whose test enable is ``scan_en`` or test mode. The RTL declares the scan ports, and the chains are
+stitched in placement order after the first global placement.
+
+A partition has four chains and the top sixteen. Top chain i runs from ``scan_in[i]`` through a top segment and
+a lockup latch into one partition chain, and leaves the partition through a second lockup latch to
+``scan_out[i]``. Each of the 16 partition chains is used by one top chain. The latch at entry covers the skew
+that remains between the levels, and the one at exit the path back to the top. A lockup latch also sits wherever
+a chain changes clock.
+
+=====================================  ====================================
+Chain                                  Flops, estimate before trial
+                                       synthesis
+=====================================  ====================================
+Partition chain, 5,500 / 4             1,375
+Top segment, 5,000 / 16                313
+Top chain                              1,688
+Spread allowed, 2% of 1,688            33
+=====================================  ====================================
+
+The four copies of the partition have identical chains. With the top segments balanced to within one flop, the
+chains lie within two flops of each other. A load of 1,688 bits takes 16.9 us at 100 MHz.
+
+Memory BIST
+-----------
+
+A March C- engine in each partition tests its macros in parallel, and one at the top tests the eight flow-state
+macros. Each runs at ``clk`` through the multiplexer in the SRAM wrapper and reports done and one fail bit per
+macro. The march is up(w0), up(r0,w1), up(r1,w0), down(r0,w1), down(r1,w0), down(r0), with solid backgrounds of
+zeros and ones. That is 10 operations a row, 1,280 operations on 128 rows. At most two cycles an operation gives
+2,560 cycles, against the specification's limit of 20,000 on the final netlist.
+
+BIST destroys both tables. From BIST start until all engines have stopped and the zero sweep has run again,
+``desc_ready`` and ``deq_ready`` are low. The traffic manager must drain the priority queue before BIST, because
+the outstanding counts are lost. A TAP reset during BIST aborts it and also ends with the sweep.
+
+TAP
+---
+
+An IEEE 1149.1 TAP on a 50 MHz ``tck`` holds BYPASS, IDCODE and private instructions that set test mode, start
+BIST and read its status (40 fail bits, five done bits and the cycle count). It starts all five engines through
+synchronizers. The block has no boundary-scan register.
+
+Targets
+=======
+
+=====================  =====================================================================================
+Target                 Specification's value
+=====================  =====================================================================================
+Corners                SS, 0.63 V, 100 C with 5% OCV, hold also at FF
+Core clock             1.2 GHz (833 ps), setup uncertainty 25 ps, hold 8 ps
+Modes                  functional, MBIST at 1.2 GHz, scan shift at 100 MHz, scan capture at 1.2 GHz
+Input delays           descriptors 330 ps, dequeue notices 420 ps, AXI4-Lite 670 ps
+Output delays          steering decisions 375 ps, AXI4-Lite 670 ps
+Partition outline      2:1, long edges north and south, 53% utilization, M1 to M6, updates on the west edge
+Top                    M1 to M7 for signals, M8 and M9 for power only, channels 12 um at most
+Cells                  about 110,000 placed, SLVT at most 32%
+Static IR drop         3% per rail at 1.25 times peak, bumps on a 50 um pitch, 2 mW a macro
+Throughput             four updates per cycle, sustained
+Decision latency       at most 15 cycles after the descriptor, without contention
+Scan chains            lengths within 2% of each other
+BIST                   every macro reported passing in under 20,000 cycles, on the final netlist
+=====================  =====================================================================================
