@@ -41,9 +41,9 @@ R6    With a scan flop as second reset        high      Both synchronizer flops 
       accepted after rst_n falls.                       Ready outputs are ANDed with the
                                                         synchronizer output.
 R7    BIST started in traffic overwrites      medium    Ready outputs stay low until the  +test=bist
-      both tables while the ports keep                  engines stop and the sweep has
-      accepting, and an abort by TAP reset              run, also after an abort. The
-      leaves them half written.                         traffic manager drains its
+      both tables while the ports keep                  run bit is cleared and the sweep
+      accepting, and an abort by TAP reset              has run, also after an abort.
+      leaves them half written.                         The traffic manager drains its
                                                         priority queue first.
 R8    The 8-bit bucket tag wraps, so a        medium    Banks scrub stale rows in free    +test=aging
       bucket idle for 256 epochs keeps its              read slots, or in a forced place
@@ -63,10 +63,10 @@ R11   The partition's insertion delay is in   medium    The top's tree is balanc
       fail setup above about 180 ps of it,              count from the mean register      scripts/check_floorplan.py
       and paths into a partition need 110 ps            clock, and chains pass a lockup   (chains)
       of hold padding at the fast corner.               latch into each partition.
-R12   An outline of 140 x 70 um cannot reach  medium    The outline is derived from       scripts/check_floorplan.py
-      53% with the plan's own contents.                 flops, 0.075 um2 a logic cell,    (utilization), sign-off
-                                                        hold buffers and 8% growth, and   placement
-                                                        set by trial synthesis.
+R12   An outline of 140 x 70 um cannot reach  medium    The outline is derived from the   scripts/check_floorplan.py
+      53% with the plan's own contents.                 flops and logic area of trial     (utilization), sign-off
+                                                        synthesis, hold buffers and 8%    placement
+                                                        growth.
 ====  ======================================  ========  ================================  ==========================
 
 Second review

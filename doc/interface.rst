@@ -79,7 +79,7 @@ Port                    Width          Dir  Clock  Budget  Meaning
 ``init_done``           1              out  clk    450 ps  Tables swept and ready for updates
 ``mbist_run``           1              in   clk    400 ps  BIST run level, synchronized to ``clk`` by the top
 ``mbist_done``          1              out  clk    450 ps  March completed, held until ``mbist_run`` falls
-``mbist_fail``          ``NUM_BANKS``  out  clk    450 ps  Sticky fail bit of each macro, cleared at start
+``mbist_fail``          6              out  clk    450 ps  Sticky fail bit of each macro, cleared at start
 ``test_mode``           1              in   clk    400 ps  Test mode from the TAP, constant in each mode
 ``scan_en``             1              in   clk    5 ns    Scan shift enable, timed in ``shift`` mode
 ``scan_in``             4              in   clk    5.5 ns  Chain inputs, timed in ``shift`` mode
@@ -90,8 +90,22 @@ Port                    Width          Dir  Clock  Budget  Meaning
 ``enq_out_data``        512            out  clk    495 ps  South edge
 ======================  =============  ===  =====  ======  ==================================================
 
-The partition has no ready signal. The top sends no update while ``rst_n`` is asserted or ``init_done`` is low,
-and the outcome of an update sent then is not specified.
+The width of ``mbist_fail`` is ``NUM_BANKS``, which is 6. The partition has no ready signal. The top sends no
+update while ``rst_n`` is asserted or ``init_done`` is low, and the outcome of an update sent then is not
+specified. While ``init_done`` is low the banks neither write results nor scrub.
+
+``upd_epoch`` must never decrease, apart from its wrap from 255 to 0, because a bucket written in the later
+epoch would then be cleared as stale. The thresholds are registered inside the partition. A value on
+``cfg_pkt_threshold`` or ``cfg_byte_threshold`` that is sampled at edge X is used by the compares from edge
+X + 1 on, so a change takes effect one edge after it reaches the partition.
+
+An update that is dropped after the update input register samples it at edge A is counted in ``drop_count`` at
+edge A + 2, and up to four drops are counted at one edge. A ``drop_clear`` sampled at edge A + 2 wins, and those
+drops are not counted.
+
+``init_done`` falls at the edge that samples ``mbist_run`` high. It rises 128 edges after the partition's BIST
+engine stops, when the zero sweep has ended, even if ``mbist_run`` is still high. ``mbist_done`` stays high and
+no new run starts until ``mbist_run`` falls. The results of updates in flight when BIST starts are undefined.
 
 Field layouts
 =============
@@ -106,7 +120,7 @@ Descriptor length           ``[117:104]``    Frame length in bytes
 Descriptor sequence tag     ``[127:118]``    Returned on ``steer_tag``
 Flow index lane             ``[11:10]``      Lane number k
 Flow index hash             ``[9:0]``        Flow-index hash of the key
-Bucket epoch tag            ``[63:56]``      Epoch tag of the last update
+Bucket epoch tag            ``[63:56]``      Epoch tag of the last update or stale scrub
 Bucket packet count         ``[55:32]``      Saturates at 2^24 - 1
 Bucket byte count           ``[31:0]``       Saturates at 2^32 - 1
 Flow-state queue            ``[15]``         0 priority, 1 bulk
@@ -150,10 +164,11 @@ edge 0 of the descriptor. ``steer_valid[k]`` is high for one cycle after edge 14
 cycles for all descriptors, whatever the load. The steering port has no ready signal and the traffic manager
 must take each decision.
 
-``desc_ready[k]`` is high when the core reset has been released, the tables have been swept, no BIST run or flow
-clear is in progress, and lane k is not held for a waiting notice. The hold lasts one cycle. It comes once a
-buffered notice has waited 128 cycles, and again every 16 cycles while it still waits, on the lane that owns
-that notice's macro.
+``desc_ready[k]`` is high when the core reset has been released, the tables have been swept, the BIST run bit is
+clear, no flow clear is in progress, and lane k is not held for a waiting notice. The hold lasts one cycle. It
+comes once a buffered notice has waited 128 cycles, and again every 16 cycles while it still waits, on the lane
+that owns that notice's macro. ``desc_ready`` follows these conditions through one register, so it falls and
+rises a cycle after them. Only the core reset drops it at once.
 
 Each update is counted in its partition with the epoch of its descriptor, which is the value of the epoch
 counter in the cycle the descriptor is accepted. ``upd_epoch`` carries bits ``[7:0]`` of it, and the flow-state
@@ -169,10 +184,15 @@ Dequeue notices
 
 A notice is accepted at the edge at which ``deq_valid[j]`` and ``deq_ready[j]`` are both high. ``deq_flow``
 carries the flow index that ``steer_flow`` gave for the packet. The traffic manager sends one notice for each
-packet that leaves its priority queue and none for the bulk queue. Both ports share one buffer of 16 entries.
-``deq_ready[j]`` is low while the core reset is applied, until the tables have been swept, during a BIST run or
-a flow clear, and while the buffer is close to full. Otherwise it is high. With one place free, which port is
-ready is free, and no accepted notice is ever lost.
+packet that leaves its priority queue and none for the bulk queue. Both ports share one buffer of 16 entries,
+in which the notices for one flow are merged into one entry with a 9-bit count.
+
+``deq_ready[j]`` is low while the core reset is applied or the BIST run bit is set, and falls at once with
+either. Through one register, it is also low until the tables have been swept, during a flow clear, while the
+buffer may be full, and while any entry holds 504 or more notices. The buffer counts every notice accepted at
+the current and the previous edge as a new entry and none as freed, so ``deq_ready`` can be low for a cycle
+while a place is free. Otherwise ``deq_ready`` is high. With one place free, which port is ready is free, and no
+accepted notice is ever lost.
 
 Enqueue bus
 -----------
@@ -201,8 +221,8 @@ Address      Name                Access  Reset        Fields
 0x020        ``DROP_COUNT0``     RO      0            Drop counter of partition 0 (0x024, 0x028, 0x02C for 1 to 3)
 0x030        ``NOTICE_ERRORS``   RO      0            Saturating count of notices that found a count of zero
 0x034        ``LOST_COUNT``      RO      0            Saturating count of entries that reached 8,191
-0x038        ``STATUS``          RO      live         ``[0]`` tables swept, ``[1]`` BIST active, ``[2]`` flow clear
-                                                      busy
+0x038        ``STATUS``          RO      live         ``[0]`` tables swept, ``[1]`` BIST run bit as synchronized
+                                                      to ``clk``, ``[2]`` flow clear busy
 ===========  ==================  ======  ===========  ========================================================
 
 RO registers ignore writes. W1P bits act for one cycle when written with 1 and read as 0. Unused field bits read as
@@ -214,9 +234,11 @@ A write to ``EPOCH_LENGTH`` below 1,024 stores 1,024. Any write to it restarts t
 epoch, and ``EPOCH`` then advances after the new length. A descriptor accepted after a threshold write's
 response uses the new threshold. One in flight at that moment uses either value.
 
-A flow clear holds both ready outputs low, writes zeros over the flow-state table and sets ``STATUS[2]`` until
-it ends. The traffic manager must have drained its priority queue first, because the outstanding counts are
-lost. Notices still buffered when the clear begins may be counted as notice errors.
+A flow clear holds both ready outputs low and sets ``STATUS[2]``. It waits 32 cycles, so that decisions already
+accepted finish, and then writes zeros over the flow-state table in 128 cycles, after which ``STATUS[2]`` falls.
+``STATUS[0]`` stays set throughout. The traffic manager must have drained its priority queue first, because the
+outstanding counts are lost. Notices that issue during the 32 cycles are applied and may be counted as notice
+errors, and notices still buffered when the sweep starts are discarded.
 
 TAP
 ===
@@ -231,32 +253,34 @@ Code       Instruction       Length  Capture-DR          Update-DR
 4'b0001    ``IDCODE``        32      32'h0EFD0001        none, selected in Test-Logic-Reset
 4'b1000    ``TEST_MODE``     1       current test mode   loads test mode
 4'b1001    ``MBIST_RUN``     1       current run bit     loads the run bit (1 starts the engines, 0 idles them)
-4'b1010    ``MBIST_STATUS``  61      BIST status         none
+4'b1010    ``MBIST_STATUS``  53      BIST status         none
 4'b1111    ``BYPASS``        1       0                   none, also for all unused codes
 =========  ================  ======  ==================  ===================================================
 
 ============  ====================================================================================
 Status bits   Meaning
 ============  ====================================================================================
-``[39:0]``    Fail bits, macro m of partition k at 8k + m, flow-state macro m at 32 + m
-``[44:40]``   Done bits of partitions 0 to 3, then the top
-``[60:45]``   ``clk`` cycles from the run bit reaching the core until all engines are done, stops at
+``[31:0]``    Fail bits, macro m of partition k at 6k + m, flow-state macro m at 24 + m
+``[36:32]``   Done bits of partitions 0 to 3, then the top
+``[52:37]``   ``clk`` cycles from the run bit reaching the core until all engines are done, stops at
               65,535
 ============  ====================================================================================
 
-The status layout holds for ``NUM_BANKS`` = 8. The run bit and test mode reach ``clk`` through synchronizers,
-and the status is static when it is captured after the done bits are set. With test mode set, the reset
-synchronizers are bypassed and all clock gates are open. Functional traffic in test mode is not specified.
+The status layout follows from ``NUM_BANKS`` = 6. The done bits and the cycle count clear when the run bit
+falls, and the fail bits when the next run starts. The run bit and test mode reach ``clk`` through
+synchronizers, and the status is static when it is captured after the done bits are set. With test mode set, the
+reset synchronizers are bypassed and all clock gates are open. Functional traffic in test mode is not specified.
 
 BIST
 ----
 
 A run starts when the run bit rises and ends when all engines are done or when the run bit is cleared. Both
-ready outputs fall once the run bit reaches the core, and rise again after the engines have stopped and all
-tables have been swept. Whether they rise while the run bit is still set or only after it is cleared is free, so
-a testbench clears the run bit before it resumes traffic. The registers, counters and epoch are kept. BIST must
-start only when the traffic manager has presented no descriptor or notice for 16 cycles and has drained its
-priority queue.
+ready outputs fall once the run bit reaches the core, ``deq_ready`` at once and ``desc_ready`` a cycle later.
+The tables are swept as soon as the engines stop, and ``STATUS[0]`` then rises even while the run bit is set.
+The ready outputs stay low until the run bit has been cleared and the sweep has ended. Decisions of descriptors
+in flight when the run starts, and notices still buffered, have undefined results. The registers, counters and
+epoch are kept. BIST must start only when the traffic manager has presented no descriptor or notice for 16
+cycles and has drained its priority queue.
 
 Resets
 ======
@@ -290,11 +314,13 @@ keep passing two edges apart through the whole reset. After power-up ``enq_out_v
 AXI reset
 ---------
 
-``s_axi_aresetn`` low resets the AXI channel logic alone. All AXI ready and valid outputs are low while it is
-asserted, and a transfer in progress is abandoned without a response. Whether a write whose address and data had
-both been accepted takes effect is free. The configuration, counters and all traffic are kept. The AXI ready
-outputs rise within four ``axi_clk`` cycles of the release, and a transfer presented in the first cycle after
-that completes normally.
+``s_axi_aresetn`` low resets the AXI channel logic alone. The AXI ready outputs, ``bvalid`` and ``rvalid`` fall in the
+cycle in which it is asserted, and all stay low while it is asserted. A
+transfer in progress is abandoned without a response. Whether a write whose address and data had both been
+accepted takes effect is free. The configuration, counters and all traffic are kept. The AXI ready outputs are
+low while the synchronizer output of either ``s_axi_aresetn`` or ``rst_n`` is low. They rise within four
+``axi_clk`` cycles of the later release, and a transfer presented in the first cycle after that completes
+normally.
 
 TAP reset
 ---------
@@ -356,15 +382,19 @@ order is free.
    * - AXI write address and write data
      - Their order of arrival is free. The write takes effect once both are accepted.
    * - A counter clear and an increment in one cycle
-     - The counter reads 0 afterwards. This holds for ``drop_clear`` at the partition too.
+     - The counter reads 0 afterwards. This holds for ``drop_clear`` at the partition too, against the drops
+       counted at its edge.
    * - A flow clear written during a flow clear
      - The table is zero when ``STATUS[2]`` falls, either way.
+   * - A flow clear and buffered notices
+     - Notices that issue during the 32-cycle wait are applied. Those still buffered when the sweep starts are
+       discarded.
    * - BIST start and traffic
      - Ready outputs fall once the run bit reaches the core. Decisions of descriptors in flight, and
-       notices still buffered, are free.
+       notices still buffered, have undefined results.
    * - A core reset during BIST
-     - The run is aborted and the tables are swept. Whether it starts again while the run bit stays set is
-       free.
+     - The run is aborted. If the run bit is still set, the run starts again after the release, and the tables
+       are swept when it ends.
    * - Core reset and traffic
      - Descriptors and notices in flight are dropped. The enqueue bus keeps running.
    * - AXI reset and a transfer

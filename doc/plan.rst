@@ -98,20 +98,38 @@ Counting table
 A bucket is one 64-bit row: epoch tag (8 bits), packet count (24 bits) and byte count (32 bits). A partition
 holds ``NUM_BANKS`` banks of 128 rows, one ``fakeregfile_128x64`` macro each. The bank of an update is
 ``(hash[15:7] * NUM_BANKS) >> 9`` and its row is ``hash[6:0]``. The same hash serves any count from 6 to 12
-banks. By default ``NUM_BANKS`` is 8, and it is set within that range after the trial synthesis to bring the
-placed total nearest 110,000 cells. The rate stays four updates per cycle at any bank count, and drops rise as
-banks fall.
+banks. The rate stays four updates per cycle at any bank count, and drops rise as banks fall.
+
+Bank count
+----------
+
+``NUM_BANKS`` is 6. The count is the one in the range from 6 to 12 that brings the total nearest 110,000 cells.
+The figures below are from trial synthesis at the slow corner, before scan insertion and layout. The top adds
+about 38,200 cells at any bank count: 13,400 cells and 3,100 flops of its own logic, and 24,800 cells and 3,520
+flops in the flow-state table.
+
+=====  ===============  ===============  ==============================
+Banks  Partition cells  Partition flops  Total, 4 partitions and the top
+=====  ===============  ===============  ==============================
+6      24,779           5,396            137,300
+8      31,725           6,676            165,100
+12     46,242           9,308            223,100
+=====  ===============  ===============  ==============================
+
+Even at six banks the total is about a quarter above 110,000, and no count in the range reaches it. The macro
+count follows as 4 x 6 + 8 = 32. The specification's figure of 40 macros holds for eight banks. The design has
+32, because the specification's sizing rule sets the bank count from trial synthesis.
 
 Request queue
 -------------
 
 Each bank has a request queue of four entries. Up to four lanes can write it in one cycle, and it issues one
 entry a cycle to the bank's read port. Lanes are taken in order 0 to 3. An update whose row already waits in the
-queue, not yet issuing, merges into that entry if both carry the same epoch tag. Lanes of one cycle that share a
-row merge with each other in the same way. An entry holds up to four updates, with a packet increment, a byte
-sum and the result slots of its updates. One flow at line rate therefore takes one queue place, not one a cycle.
-An update that can neither merge nor find a free place is dropped. It is counted in the partition's 32-bit
-saturating drop counter and returns both result bits clear with its drop flag set.
+queue, not yet issuing, merges into that entry only if both carry the same epoch tag. Lanes of one cycle that
+share a row merge with each other in the same way. An entry holds up to four updates, with a packet increment, a
+byte sum and the result slots of its updates. One flow at line rate therefore takes one queue place, not one a
+cycle. An update that can neither merge nor find a free place is dropped. It is counted in the partition's
+32-bit saturating drop counter and returns both result bits clear with its drop flag set.
 
 Four places served one a cycle bound the wait at three cycles, which the fixed release edge needs. Nothing takes
 the read port ahead of the queue, and a forced scrub is placed in the queue as an ordinary entry, so the bound
@@ -129,28 +147,36 @@ the same edge, and forwarding covers all three writes in flight.
 
 Every update merged into an entry reports the counts after the whole entry's add. The packet bit is set when the
 new packet count exceeds the packet threshold, and the byte bit when the new byte count exceeds the byte
-threshold.
+threshold. The thresholds are registered at the partition's input, because the compare ends the bank pipeline
+and the register file lies far along the spine.
+
+While ``init_done`` is low a bank neither writes a result nor scrubs.
 
 Scrub
 -----
 
 The 8-bit tag wraps after 256 epochs. A bucket left idle for a multiple of 256 epochs would otherwise keep its
 old count. Each bank therefore scrubs. A scrub reads the row at the bank's row pointer (0 to 127, wrapping),
-through the same pipeline and forwarding, and writes it back cleared when its tag is not the current epoch. A
-scrub uses a free read slot, which is a cycle in which no entry issues. A bank that has had no free read slot
-for 256 cycles places a scrub entry in its request queue. The due scrub takes its place before the lanes of that
-cycle, and a scrub entry never merges with updates.
+through the same pipeline and forwarding. When the row's tag is not the current epoch, the row is written back
+with the current epoch and zero counts. Otherwise it is left unchanged. A scrub uses a free read slot, which is
+a cycle in which no entry issues.
 
-The worst case for a full pass is one scrub every 257 cycles, 128 x 257 = 32,896 cycles. With the epoch length
+A bank whose queue issues at 256 consecutive edges places a forced scrub entry in its request queue at the 256th
+of them. The forced scrub takes its place before the lanes of that edge and never merges with updates. It
+compares against the epoch that is current when it issues, not when it was placed.
+
+The worst case for a full pass is one scrub every 256 cycles, 128 x 256 = 32,768 cycles. With the epoch length
 at its minimum of 1,024 cycles, a pass ends within 33 epochs, far inside the 255 epochs before a tag repeats. A
-cleared bucket is all zeros, which is correct under any tag.
+row with zero counts is correct under any tag. The scheme needs an epoch that never decreases, apart from the
+wrap of the tag.
 
 Zero sweep
 ----------
 
 After a core reset and after BIST, all banks and flow-state macros are written with zeros over their 128 rows,
 and a flow clear does the same to the flow-state macros. No port accepts traffic until the sweep has ended. It
-takes 128 cycles.
+takes 128 cycles. A partition's ``init_done`` falls at the edge that samples ``mbist_run`` high, and its sweep
+starts as soon as its BIST engine stops, whether or not the run bit is still set.
 
 Flow-state table
 ================
@@ -187,9 +213,14 @@ priority, which is the intended behaviour.
 Dequeue notices
 ---------------
 
-Notices from both ports wait in one buffer of 16 entries, in which notices for one flow share an entry. A notice
-decrements its entry's count. A notice that finds zero leaves it at zero and is counted as a notice error, and a
-notice leaves a lost entry unchanged.
+Notices from both ports wait in one buffer of 16 entries. The notices for one flow are merged into one entry,
+which counts them in 9 bits. A notice decrements its entry's count. A notice that finds zero leaves it at zero
+and is counted as a notice error, and a notice leaves a lost entry unchanged. The notice-error and lost counters
+are kept in the table and add all events of a cycle at once.
+
+The ready signal of the buffer is registered. It is decided a cycle ahead, taking every notice in flight as a
+new entry and no entry as freed, so it can be low for a cycle with a place still free. It also falls before the
+count of any entry can overflow.
 
 The macro has one write port, which a decision always takes. Each buffered notice for the row that a decision
 reads is folded into that decision's write and applied after the decision. A notice issues alone only in a cycle
@@ -198,6 +229,14 @@ hit its row, cannot starve the notice port. Notices for other rows of a busy mac
 buffered notice has waited 128 cycles, the top holds ``desc_ready`` of the lane that owns its macro low for one
 cycle, and again every 16 cycles while it still waits. The gap that this leaves in the lane's decisions lets the
 notice issue.
+
+Flow clear
+----------
+
+A flow clear first waits 32 cycles, so that every decision accepted before it finishes its write, and then
+sweeps the eight macros in 128 cycles. The table's ``init_done`` stays high throughout, and the clear has a
+busy flag of its own. Notices still buffered when a sweep starts, for a flow clear, a core reset or BIST, are
+discarded.
 
 Protocol models
 ---------------
@@ -228,14 +267,22 @@ synchronous. The sinks of the two trees that exchange data are balanced within 3
 reach ``clk`` through two-flop synchronizers. The BIST results reach ``tck`` the same way and are static when
 the TAP reads them.
 
+The AXI channel logic runs on ``axi_clk`` and the register file on ``clk``. An accepted write is held in
+``axi_clk`` registers together with a request flag that is high for one ``axi_clk`` cycle, two ``clk``
+cycles. The register file acts on the first ``clk`` edge of the flag only, so each write and each W1P bit takes
+effect once. Accepted writes are at least two ``axi_clk`` cycles apart, because the write channel stays busy
+until the response. A read takes its value from the register file at the accepting ``axi_clk`` edge, before a
+write accepted at that edge has landed.
+
 Each functional domain has a reset of its own, asserted asynchronously and released through a two-flop reset
 synchronizer in its domain: ``rst_n`` for ``clk`` and ``s_axi_aresetn`` for ``axi_clk``. Both synchronizer flops
 clear asynchronously, are left out of scan, and are bypassed by the reset port in test mode. Each ready output
-is ANDed with the synchronizer output of its domain and falls in the cycle in which reset is asserted. The TAP
-controller, its instruction register and its test-mode and run bits clear asynchronously from ``trst_n``, and
-the TAP resets with ``tck`` stopped. All other flops have a synchronous reset from a synchronizer output, or
-none, because no ASAP7 scan flop has an asynchronous reset. Inside a partition, ``rst_n`` is the top's
-synchronized core reset.
+is ANDed with the synchronizer output of its domain and falls in the cycle in which reset is asserted. The AXI
+ready outputs are ANDed with both synchronizer outputs, because the register file behind them is in the core
+reset. The TAP controller, its instruction register and its test-mode and run bits clear asynchronously from
+``trst_n``, and the TAP resets with ``tck`` stopped. All other flops have a synchronous reset from a
+synchronizer output, or none, because no ASAP7 scan flop has an asynchronous reset. Inside a partition,
+``rst_n`` is the top's synchronized core reset.
 
 The valid flops of the enqueue bus have no reset and are always clocked. A core reset does not interrupt the
 bus. The behaviour of each reset alone is given in "Euclase-EFD interface, Resets".
@@ -298,29 +345,30 @@ Partition
 ---------
 
 The partition is a 2:1 rectangle with its long edges north and south, sized for 53% utilization (standard cells
-with scan and the macros, over the core). The figures below are estimates, before trial synthesis, and the last
-column is kept for the trial synthesis, which sets the final outline.
+with scan and the macros, over the core). The counts and the logic area below are from trial synthesis at the
+slow corner, before scan insertion and layout. The logic cells came out at 0.098 um2 each, against the 0.075
+um2 assumed before synthesis. The larger cells fill the room that two fewer banks leave, so the outline stays at
+150 x 75 um.
 
-=================================================  ==============================  ===============
-Item                                               Estimate, before trial          Trial synthesis
-                                                   synthesis
-=================================================  ==============================  ===============
-Scan flops, 5,500 at 0.365 um2                     2,005 um2                       not yet run
-Other logic cells, 17,500 at 0.075 um2             1,313 um2                       not yet run
-SRAM hold buffers, 8 x 80 inputs x 2 at 0.075 um2  96 um2                          not yet run
-Growth in layout, 8% of the cells                  273 um2                         not yet run
-Macros, 8 x 8.36 x 33.6 um                         2,247 um2                       not yet run
-Core at 53%                                        5,933 / 0.53 = 11,195 um2       not yet run
-Outline, 2:1                                       about 150 x 75 um               not yet run
-=================================================  ==============================  ===============
+=================================================  ==========================
+Item                                               Area
+=================================================  ==========================
+Flops, 5,396 as scan flops at 0.365 um2            1,970 um2
+Other logic cells, 19,377                          1,890 um2
+SRAM hold buffers, 6 x 80 inputs x 2 at 0.075 um2  72 um2
+Growth in layout, 8% of the cells                  315 um2
+Macros, 6 x 8.36 x 33.6 um                         1,685 um2
+Core at 53%                                        5,932 / 0.53 = 11,192 um2
+Outline, 2:1                                       about 150 x 75 um
+=================================================  ==========================
 
-The eight macros (1R1W, pins on their west side on M4, obstructions on M1 to M4) form one row across the middle
-in four facing pairs, with each pair's bank logic between them. Rows narrower than 14 um beside a macro get no
+The six macros (1R1W, pins on their west side on M4, obstructions on M1 to M4) form one row across the middle
+in three facing pairs, with each pair's bank logic between them. Rows narrower than 14 um beside a macro get no
 tap cells. A gap beside a macro is therefore 14 um or more, or closed. The macros take 33.6 um of the 75 um
 height, which leaves about 20 um above and below. Enqueue stage 1 (513 flops, about 190 um2, five rows) lies
 along the north edge and stage 2 along the south edge. The bus crosses the macro row on M5.
 
-Update input and result output logic lies along the west edge. The west edge carries 260 pins, which at five M4
+Update input and result output logic lies along the west edge. The west edge carries 258 pins, which at five M4
 tracks apiece (0.24 um) take 62 um of its 75 um. The north and south edges carry 513 pins each, which at four M5
 tracks apiece (0.19 um) take 99 um of 150 um. The partition routes on M1 to M6. Its grid has M1 and M2 rails, M5
 straps and M6 straps, and its supply pins are on M6.
@@ -334,23 +382,24 @@ data-flow order: descriptor registers and hashes, the update registers at the ce
 meet, then the flow-state table with its eight macros, the decisions and the dequeue notices at the south edge.
 The channel between upper and lower partitions is plain and 12 um high, the specification's largest.
 
-The spine holds about 5,000 scan flops and 13,000 other cells (estimate, before trial synthesis). Their cells
-take 1,823 + 975 + 96 = 2,894 um2, 3,125 um2 with 8% growth, and 2,247 um2 of macros, which needs 10,136 um2 at
-53%. Over the array height of 2 x 75 + 12 = 162 um the spine is 63 um wide. The flow-state macros fit in two
-rows of two facing pairs, 47 um wide and 67 um high, at the spine's south end.
+By trial synthesis the spine holds 6,620 flops and about 31,550 other cells, most of them in the flow-state
+table. Their cells take 2,416 + 3,403 + 96 = 5,915 um2 (scan flops, other logic and hold buffers), 6,388 um2
+with 8% growth, and 2,247 um2 of macros, which needs 16,290 um2 at 53%. Over the array height of 2 x 75 + 12 =
+162 um the spine is 101 um wide. The flow-state macros fit in two rows of two facing pairs, 47 um wide and 67 um
+high, at the spine's south end.
 
 The north and south die edges each get a 5 um strip for port buffers. The north edge carries the descriptor
-ports and the four enqueue inputs, 2,572 ports over 363 um, one every 0.14 um against 3,780 places at every
+ports and the four enqueue inputs, 2,572 ports over 401 um, one every 0.16 um against 4,177 places at every
 second M5 track. The south edge carries the steering, notice, enqueue output, AXI, TAP and scan ports. Each
 lower partition's enqueue input comes in on M7 over the partition above it, and each upper partition's output
 leaves on M7 over the partition below.
 
 ====================================  ==========================================
-Die                                   Estimate, before trial synthesis
+Die                                   From trial synthesis
 ====================================  ==========================================
-Width, 150 + 63 + 150 um              363 um
+Width, 150 + 101 + 150 um             401 um
 Height, 5 + 75 + 12 + 75 + 5 um       172 um
-Area                                  0.062 mm2
+Area                                  0.069 mm2
 ====================================  ==========================================
 
 The top routes signals on M1 to M7 and uses M8 and M9 for power only. M7 straps over the partitions join their
@@ -365,17 +414,17 @@ banks. Power is estimated at the typical corner (0.70 V).
 =============  ================================================================  ========
 Part           Basis                                                             Estimate
 =============  ================================================================  ========
-Macros         40 x 2 mW, as the specification counts them                       80 mW
-Clock          about 27,000 flops at 2.5 fF each (pin, tree wire and buffers)    40 mW
+Macros         32 x 2 mW                                                         64 mW
+Clock          about 28,200 flops at 2.5 fF each (pin, tree wire and buffers)    41 mW
 Enqueue buses  2,052 bits, half toggling, about 18 fF a bit                      11 mW
-Other logic    about 83,000 cells at 0.24 uW                                     20 mW
-Total          peak workload                                                     151 mW
+Other logic    about 109,100 cells at 0.24 uW                                    26 mW
+Total          peak workload                                                     142 mW
 =============  ================================================================  ========
 
-The kit's macro view carries an internal power of its own, which must not be counted on top of the 2 mW. A
-partition takes about 31 mW (2.8 W/mm2 over its outline) and the spine about 27 mW. The grids are designed for 3
-W/mm2. At 0.70 V the peak current is 216 mA, about 22 mA for each of the ten supply bumps that a 50 um pitch
-gives over the die (21 bump sites).
+The flop and cell counts are those of trial synthesis. The kit's macro view carries an internal power of its
+own, which must not be counted on top of the 2 mW. A partition takes about 27 mW (2.4 W/mm2 over its outline)
+and the spine about 33 mW. The grids are designed for 3 W/mm2. At 0.70 V the peak current is 203 mA, about 17 mA
+for each of the twelve supply bumps that a 50 um pitch gives over the die (24 bump sites).
 
 The specification limits static IR drop to 3% per rail at 1.25 times peak. Static drop scales with current, so
 at the peak workload itself the limit is 3 / 1.25 = 2.4%. The drops of the two levels add, and the limit is
@@ -384,8 +433,8 @@ shared where the resistance lies.
 ============================================  =======  =========  =======
 Share at peak                                 Percent  At 0.70 V  Current
 ============================================  =======  =========  =======
-Partition, M6 pins to cells                   0.4%     2.8 mV     44 mA
-Top, bumps to partition pins and spine cells  2.0%     14.0 mV    216 mA
+Partition, M6 pins to cells                   0.4%     2.8 mV     39 mA
+Top, bumps to partition pins and spine cells  2.0%     14.0 mV    203 mA
 ============================================  =======  =========  =======
 
 The top's grid is fed from bumps on a 50 um pitch, modelled as feed areas over each whole bump pad, with wide M8
@@ -409,18 +458,18 @@ a lockup latch into one partition chain, and leaves the partition through a seco
 that remains between the levels, and the one at exit the path back to the top. A lockup latch also sits wherever
 a chain changes clock.
 
-=====================================  ====================================
-Chain                                  Flops, estimate before trial
-                                       synthesis
-=====================================  ====================================
-Partition chain, 5,500 / 4             1,375
-Top segment, 5,000 / 16                313
-Top chain                              1,688
-Spread allowed, 2% of 1,688            33
-=====================================  ====================================
+=====================================  ==================
+Chain                                  Flops
+=====================================  ==================
+Partition chain, 5,396 / 4             1,349
+Top segment, 6,440 / 16                403
+Top chain                              1,752
+Spread allowed, 2% of 1,752            35
+=====================================  ==================
 
-The four copies of the partition have identical chains. With the top segments balanced to within one flop, the
-chains lie within two flops of each other. A load of 1,688 bits takes 16.9 us at 100 MHz.
+The flop counts are from trial synthesis. Of the top's 6,620 flops, about 180 stay out of scan, in the TAP and
+the synchronizers. The four copies of the partition have identical chains. With the top segments balanced to
+within one flop, the chains lie within two flops of each other. A load of 1,752 bits takes 17.5 us at 100 MHz.
 
 Memory BIST
 -----------
@@ -428,19 +477,23 @@ Memory BIST
 A March C- engine in each partition tests its macros in parallel, and one at the top tests the eight flow-state
 macros. Each runs at ``clk`` through the multiplexer in the SRAM wrapper and reports done and one fail bit per
 macro. The march is up(w0), up(r0,w1), up(r1,w0), down(r0,w1), down(r1,w0), down(r0), with solid backgrounds of
-zeros and ones. That is 10 operations a row, 1,280 operations on 128 rows. At most two cycles an operation gives
-2,560 cycles, against the specification's limit of 20,000 on the final netlist.
+zeros and ones. Each element steps through one row a cycle. Where an element reads and writes, the read and
+the write of a row take the same edge, and the read relies on the macro returning the old data. The march takes
+6 x 128 = 768 cycles, and a complete run shows a cycle count of 770 in the status, against the specification's
+limit of 20,000 on the final netlist.
 
-BIST destroys both tables. From BIST start until all engines have stopped and the zero sweep has run again,
-``desc_ready`` and ``deq_ready`` are low. The traffic manager must drain the priority queue before BIST, because
-the outstanding counts are lost. A TAP reset during BIST aborts it and also ends with the sweep.
+BIST destroys both tables. ``desc_ready`` and ``deq_ready`` fall when the run bit reaches the core, and stay low
+until the run bit has been cleared and the zero sweep has run again. Each level sweeps its tables as soon as its
+engine stops. Updates and decisions in flight when BIST starts have undefined results. The traffic manager must
+drain the priority queue before BIST, because the outstanding counts are lost. A TAP reset during BIST aborts it
+and also ends with the sweep.
 
 TAP
 ---
 
 An IEEE 1149.1 TAP on a 50 MHz ``tck`` holds BYPASS, IDCODE and private instructions that set test mode, start
-BIST and read its status (40 fail bits, five done bits and the cycle count). It starts all five engines through
-synchronizers. The block has no boundary-scan register.
+BIST and read its status (32 fail bits, five done bits and a 16-bit cycle count). It starts all five engines
+through synchronizers. The block has no boundary-scan register.
 
 Targets
 =======

@@ -11,13 +11,13 @@ module efd_axi_regs (
   output s_axi_wready,
   input [31:0] s_axi_wdata,
   input [3:0] s_axi_wstrb,
-  output reg s_axi_bvalid,
+  output s_axi_bvalid,
   input s_axi_bready,
   output reg [1:0] s_axi_bresp,
   input s_axi_arvalid,
   output s_axi_arready,
   input [11:0] s_axi_araddr,
-  output reg s_axi_rvalid,
+  output s_axi_rvalid,
   input s_axi_rready,
   output reg [31:0] s_axi_rdata,
   output reg [1:0] s_axi_rresp,
@@ -82,6 +82,7 @@ module efd_axi_regs (
   endfunction
 
   // write channel
+  reg bvalid_q;
   reg awready_q;
   reg wready_q;
   reg aw_held;
@@ -90,6 +91,8 @@ module efd_axi_regs (
   reg [31:0] wdata_held;
   reg [3:0] wstrb_held;
 
+  // valid outputs fall as soon as the AXI reset is asserted, not at the next edge
+  assign s_axi_bvalid = axi_rst_n & bvalid_q;
   assign s_axi_awready = axi_rst_n & rst_n & awready_q;
   assign s_axi_wready = axi_rst_n & rst_n & wready_q;
 
@@ -97,7 +100,7 @@ module efd_axi_regs (
   wire w_fire = s_axi_wvalid & s_axi_wready;
   wire write_go = (aw_held | aw_fire) & (w_held | w_fire);
   wire [9:0] write_word_next = aw_held ? aw_word_held : s_axi_awaddr[11:2];
-  wire bvalid_next = write_go | (s_axi_bvalid & ~s_axi_bready);
+  wire bvalid_next = write_go | (bvalid_q & ~s_axi_bready);
   wire aw_held_next = ~write_go & (aw_held | aw_fire);
   wire w_held_next = ~write_go & (w_held | w_fire);
 
@@ -113,14 +116,14 @@ module efd_axi_regs (
       wready_q <= 1'b1;
       aw_held <= 1'b0;
       w_held <= 1'b0;
-      s_axi_bvalid <= 1'b0;
+      bvalid_q <= 1'b0;
       write_request <= 1'b0;
     end else begin
       awready_q <= ~aw_held_next & ~bvalid_next;
       wready_q <= ~w_held_next & ~bvalid_next;
       aw_held <= aw_held_next;
       w_held <= w_held_next;
-      s_axi_bvalid <= bvalid_next;
+      bvalid_q <= bvalid_next;
       write_request <= write_go;
     end
   end
@@ -192,13 +195,15 @@ module efd_axi_regs (
   end
 
   // read channel
+  reg rvalid_q;
   reg arready_q;
   reg [31:0] read_value;
 
+  assign s_axi_rvalid = axi_rst_n & rvalid_q;
   assign s_axi_arready = axi_rst_n & rst_n & arready_q;
 
   wire ar_fire = s_axi_arvalid & s_axi_arready;
-  wire rvalid_next = ar_fire | (s_axi_rvalid & ~s_axi_rready);
+  wire rvalid_next = ar_fire | (rvalid_q & ~s_axi_rready);
   wire [9:0] read_word = s_axi_araddr[11:2];
 
   always @(*) begin
@@ -223,10 +228,10 @@ module efd_axi_regs (
   always @(posedge axi_clk) begin
     if (!axi_rst_n) begin
       arready_q <= 1'b1;
-      s_axi_rvalid <= 1'b0;
+      rvalid_q <= 1'b0;
     end else begin
       arready_q <= ~rvalid_next;
-      s_axi_rvalid <= rvalid_next;
+      rvalid_q <= rvalid_next;
     end
   end
 
