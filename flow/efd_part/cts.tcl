@@ -1,0 +1,1 @@
+source $::env(EFD_SCRIPTS)/macro_clock_attach.tcl
