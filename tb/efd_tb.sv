@@ -1,0 +1,1857 @@
+module efd_tb;
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  import efd_bench_pkg::*;
+
+  // clocks
+  real period_ns;
+  int clk_high_ps;
+  int clk_low_ps;
+  logic clk = 1'b0;
+  logic axi_clk = 1'b0;
+  logic tck = 1'b0;
+  bit tck_running = 1;
+
+  initial begin
+    if (!$value$plusargs("period_ns=%f", period_ns))
+      period_ns = 0.833;
+    clk_high_ps = $rtoi(period_ns * 500.0 + 0.5);
+    clk_low_ps = $rtoi(period_ns * 1000.0 + 0.5) - clk_high_ps;
+    forever begin
+      #(clk_low_ps * 1ps);
+      // both rising edges in one step so that neither domain sees the other's new values
+      clk = 1'b1;
+      axi_clk = ~axi_clk;
+      #(clk_high_ps * 1ps);
+      clk = 1'b0;
+    end
+  end
+
+  // tck is 20 ns and starts off the clk grid
+  initial begin
+    #3.3ns;
+    forever begin
+      if (!tck_running)
+        wait (tck_running);
+      #10ns tck = 1'b1;
+      #10ns tck = 1'b0;
+    end
+  end
+
+  // design
+  logic rst_n = 1'b0;
+  logic s_axi_aresetn = 1'b0;
+  logic trst_n = 1'b0;
+  logic [3:0] desc_valid = '0;
+  logic [511:0] desc_data = '0;
+  wire [3:0] desc_ready;
+  wire [3:0] steer_valid;
+  wire [3:0] steer_bulk;
+  wire [47:0] steer_flow;
+  wire [39:0] steer_tag;
+  logic [1:0] deq_valid = '0;
+  logic [23:0] deq_flow = '0;
+  wire [1:0] deq_ready;
+  logic [3:0] enq_in_valid = '0;
+  logic [2047:0] enq_in_data = '0;
+  wire [3:0] enq_out_valid;
+  wire [2047:0] enq_out_data;
+  logic s_axi_awvalid = 1'b0;
+  logic [11:0] s_axi_awaddr = '0;
+  logic s_axi_wvalid = 1'b0;
+  logic [31:0] s_axi_wdata = '0;
+  logic [3:0] s_axi_wstrb = '0;
+  logic s_axi_bready = 1'b1;
+  logic s_axi_arvalid = 1'b0;
+  logic [11:0] s_axi_araddr = '0;
+  logic s_axi_rready = 1'b1;
+  wire s_axi_awready;
+  wire s_axi_wready;
+  wire s_axi_bvalid;
+  wire [1:0] s_axi_bresp;
+  wire s_axi_arready;
+  wire s_axi_rvalid;
+  wire [31:0] s_axi_rdata;
+  wire [1:0] s_axi_rresp;
+  logic tms = 1'b1;
+  logic tdi = 1'b0;
+  wire tdo;
+  logic scan_en = 1'b0;
+  logic [15:0] scan_in = '0;
+  wire [15:0] scan_out;
+
+  efd_top dut (
+    .clk(clk),
+    .axi_clk(axi_clk),
+    .rst_n(rst_n),
+    .desc_valid(desc_valid),
+    .desc_ready(desc_ready),
+    .desc_data(desc_data),
+    .steer_valid(steer_valid),
+    .steer_bulk(steer_bulk),
+    .steer_flow(steer_flow),
+    .steer_tag(steer_tag),
+    .deq_valid(deq_valid),
+    .deq_ready(deq_ready),
+    .deq_flow(deq_flow),
+    .enq_in_valid(enq_in_valid),
+    .enq_in_data(enq_in_data),
+    .enq_out_valid(enq_out_valid),
+    .enq_out_data(enq_out_data),
+    .s_axi_aresetn(s_axi_aresetn),
+    .s_axi_awvalid(s_axi_awvalid),
+    .s_axi_awready(s_axi_awready),
+    .s_axi_awaddr(s_axi_awaddr),
+    .s_axi_wvalid(s_axi_wvalid),
+    .s_axi_wready(s_axi_wready),
+    .s_axi_wdata(s_axi_wdata),
+    .s_axi_wstrb(s_axi_wstrb),
+    .s_axi_bvalid(s_axi_bvalid),
+    .s_axi_bready(s_axi_bready),
+    .s_axi_bresp(s_axi_bresp),
+    .s_axi_arvalid(s_axi_arvalid),
+    .s_axi_arready(s_axi_arready),
+    .s_axi_araddr(s_axi_araddr),
+    .s_axi_rvalid(s_axi_rvalid),
+    .s_axi_rready(s_axi_rready),
+    .s_axi_rdata(s_axi_rdata),
+    .s_axi_rresp(s_axi_rresp),
+    .tck(tck),
+    .tms(tms),
+    .tdi(tdi),
+    .tdo(tdo),
+    .trst_n(trst_n),
+    .scan_en(scan_en),
+    .scan_in(scan_in),
+    .scan_out(scan_out)
+  );
+
+  efd_scoreboard sb;
+  string test_name;
+  int seed;
+  int failures = 0;
+  longint edge_number = 0;
+  longint cycle_limit = 200000;
+
+  task automatic fail(input string text);
+    failures++;
+    $error("%s", text);
+  endtask
+
+  // watchdog
+  initial begin
+    wait (edge_number >= cycle_limit);
+    $error("watchdog: %s still running after %0d cycles", test_name, cycle_limit);
+    $display("BENCH FAIL");
+    $finish;
+  end
+
+  // epoch schedule as the bench expects it
+  longint epoch_length = EPOCH_LENGTH_RESET;
+  longint epoch_start = 0;
+  int epoch_base = 0;
+  int epoch_guard = 0;
+
+  function automatic int epoch_at(longint edge_value);
+    if (edge_value < epoch_start)
+      return epoch_base;
+    return epoch_base + int'((edge_value - epoch_start) / epoch_length);
+  endfunction
+
+  function automatic bit near_boundary(longint edge_value);
+    longint offset;
+    if (epoch_guard == 0)
+      return 0;
+    offset = (edge_value - epoch_start) % epoch_length;
+    if (offset < 0)
+      offset += epoch_length;
+    return offset < epoch_guard || offset >= epoch_length - epoch_guard;
+  endfunction
+
+  // lanes, each holding its descriptor until it is accepted
+  typedef struct packed {
+    bit valid;
+    bit [127:0] data;
+  } lane_item_t;
+
+  lane_item_t lane_queue [LANES][$];
+  bit [127:0] lane_word [LANES];
+  bit [3:0] lane_holding = '0;
+  bit lanes_paused = 0;
+  bit trace_mode = 0;
+  int generator_mode = 0;
+  int generator_rate = 100;
+  int generator_pool = 256;
+  bit [103:0] pool_key [LANES][1024];
+  int sequence_tag [LANES];
+  longint accepted_descriptors = 0;
+
+  // traffic manager with its priority queue
+  int priority_queue [$];
+  int held_flow = -1;
+  int held_queue [$];
+  bit traffic_manager_on = 1;
+  int notice_rate = 2;
+  bit [1:0] notice_holding = '0;
+  bit [11:0] notice_word [2];
+  longint accepted_notices = 0;
+  longint last_notice_edge = 0;
+
+  // the reference model's trace
+  bit [3:0] trace_valid [$];
+  bit [511:0] trace_data [$];
+  bit [1:0] trace_deq_valid [$];
+  bit [23:0] trace_deq_flow [$];
+  bit [39:0] expected_output [$];
+  int model_mismatches = 0;
+  longint model_outputs = 0;
+
+  function automatic bit [127:0] next_descriptor(int lane, bit [103:0] key, int length);
+    bit [127:0] word;
+    word = descriptor(key, length, sequence_tag[lane]);
+    sequence_tag[lane] = (sequence_tag[lane] + 1) % 1024;
+    return word;
+  endfunction
+
+  function automatic int random_length();
+    return 64 + $urandom_range(0, 1454);
+  endfunction
+
+  function automatic lane_item_t generate_item(int lane);
+    lane_item_t item;
+    item.valid = $urandom_range(0, 99) < generator_rate;
+    item.data = '0;
+    if (item.valid)
+      item.data = next_descriptor(lane, pool_key[lane][$urandom_range(0, generator_pool - 1)],
+                                  random_length());
+    return item;
+  endfunction
+
+  task automatic push_descriptor(input int lane, input bit [103:0] key, input int length);
+    lane_item_t item;
+    item.valid = 1;
+    item.data = next_descriptor(lane, key, length);
+    lane_queue[lane].push_back(item);
+  endtask
+
+  task automatic push_idle(input int lane, input int cycles);
+    lane_item_t item;
+    item.valid = 0;
+    item.data = '0;
+    repeat (cycles)
+      lane_queue[lane].push_back(item);
+  endtask
+
+  always @(negedge clk) begin
+    if (trace_mode) begin
+      load_trace_line();
+      desc_valid <= lane_holding;
+      for (int k = 0; k < LANES; k++)
+        desc_data[128*k +: 128] <= lane_word[k];
+    end else begin
+      for (int k = 0; k < LANES; k++) begin
+        if (lanes_paused || near_boundary(edge_number + 1)) begin
+          desc_valid[k] <= 1'b0;
+        end else begin
+          if (!lane_holding[k]) begin
+            lane_item_t item;
+            item.valid = 0;
+            item.data = '0;
+            if (lane_queue[k].size() > 0)
+              item = lane_queue[k].pop_front();
+            else if (generator_mode != 0)
+              item = generate_item(k);
+            lane_holding[k] = item.valid;
+            lane_word[k] = item.data;
+          end
+          desc_valid[k] <= lane_holding[k];
+          desc_data[128*k +: 128] <= lane_word[k];
+        end
+      end
+    end
+
+    for (int j = 0; j < 2; j++) begin
+      if (!trace_mode && !notice_holding[j] && traffic_manager_on && j < notice_rate &&
+          priority_queue.size() > 0) begin
+        notice_word[j] = 12'(priority_queue.pop_front());
+        notice_holding[j] = 1;
+      end
+      deq_valid[j] <= notice_holding[j];
+      deq_flow[12*j +: 12] <= notice_word[j];
+    end
+  end
+
+  function automatic bit lanes_empty();
+    for (int k = 0; k < LANES; k++)
+      if (lane_queue[k].size() > 0 || lane_holding[k])
+        return 0;
+    return 1;
+  endfunction
+
+  task automatic wait_lanes_empty();
+    while (!lanes_empty())
+      @(posedge clk);
+    repeat (LATENCY + 4)
+      @(posedge clk);
+  endtask
+
+  task automatic release_held_flow();
+    while (held_queue.size() > 0)
+      priority_queue.push_back(held_queue.pop_front());
+    held_flow = -1;
+  endtask
+
+  task automatic flush_traffic_manager();
+    priority_queue.delete();
+    held_queue.delete();
+    notice_holding = '0;
+  endtask
+
+  task automatic drain_traffic_manager();
+    traffic_manager_on = 1;
+    while (priority_queue.size() > 0 || notice_holding != 0)
+      @(posedge clk);
+    // every accepted notice is then known to be applied
+    repeat (NOTICE_WINDOW + 8)
+      @(posedge clk);
+  endtask
+
+  // enqueue bus traffic, three words in four cycles
+  always @(negedge clk)
+    for (int k = 0; k < 4; k++) begin
+      enq_in_valid[k] <= $urandom_range(0, 3) != 0;
+      for (int w = 0; w < 16; w++)
+        enq_in_data[512*k + 32*w +: 32] <= $urandom();
+    end
+
+  logic [3:0] enq_valid_history [2];
+  logic [2047:0] enq_data_history [2];
+  longint enqueue_words = 0;
+
+  always @(posedge clk) begin
+    if (edge_number >= 3) begin
+      if (enq_out_valid !== enq_valid_history[1])
+        fail($sformatf("edge %0d: enq_out_valid %b, expected %b", edge_number, enq_out_valid,
+                       enq_valid_history[1]));
+      for (int k = 0; k < 4; k++)
+        if (enq_valid_history[1][k] === 1'b1) begin
+          enqueue_words++;
+          if (enq_out_data[512*k +: 512] !== enq_data_history[1][512*k +: 512])
+            fail($sformatf("edge %0d: enq_out_data of partition %0d differs from enq_in two edges before",
+                           edge_number, k));
+        end
+    end
+    enq_valid_history[1] <= enq_valid_history[0];
+    enq_data_history[1] <= enq_data_history[0];
+    enq_valid_history[0] <= enq_in_valid;
+    enq_data_history[0] <= enq_in_data;
+  end
+
+  // checks and the scoreboard at every clk edge
+  bit core_ready_seen = 0;
+  bit loose_window = 0;
+
+  always @(posedge clk) begin
+    bit [3:0] taken;
+    bit [1:0] notices_taken;
+    edge_number = edge_number + 1;
+    taken = desc_valid & desc_ready;
+    notices_taken = deq_valid & deq_ready;
+
+    if (!rst_n && (taken != 0 || notices_taken != 0))
+      fail($sformatf("edge %0d: handshake while rst_n is asserted", edge_number));
+    if (core_ready_seen && ($isunknown(desc_ready) || $isunknown(deq_ready) || $isunknown(steer_valid) ||
+                            $isunknown(enq_out_valid)))
+      fail($sformatf("edge %0d: control output unknown after reset", edge_number));
+    if (rst_n && desc_ready == 4'hF)
+      core_ready_seen = 1;
+
+    // outputs are judged once the reset has acted at an edge
+    if (sb != null && edge_number > 2) begin
+      sb.check_outputs(edge_number, steer_valid, steer_bulk, steer_flow, steer_tag);
+      if (!rst_n) begin
+        sb.core_reset();
+      end else begin
+        sb.step_banks(edge_number);
+        sb.take_notices(edge_number, notices_taken, deq_flow);
+        sb.take_descriptors(edge_number, taken, desc_data, epoch_at(edge_number), loose_window);
+      end
+    end
+
+    for (int k = 0; k < LANES; k++) begin
+      if (taken[k])
+        lane_holding[k] = 0;
+      if (steer_valid[k] === 1'b1 && steer_bulk[k] === 1'b0 && rst_n) begin
+        if (int'(steer_flow[12*k +: 12]) == held_flow)
+          held_queue.push_back(held_flow);
+        else
+          priority_queue.push_back(int'(steer_flow[12*k +: 12]));
+      end
+    end
+    for (int j = 0; j < 2; j++)
+      if (notices_taken[j]) begin
+        notice_holding[j] = 0;
+        last_notice_edge = edge_number;
+      end
+    accepted_descriptors += $countones(taken);
+    accepted_notices += $countones(notices_taken);
+
+    // the traffic manager drops its priority queue and pending notices when the core is reset
+    if (!rst_n) begin
+      priority_queue.delete();
+      held_queue.delete();
+      notice_holding = '0;
+    end
+  end
+
+  // axi
+  longint axi_edges = 0;
+
+  always @(posedge axi_clk) begin
+    axi_edges++;
+    if (axi_edges > 2 && !s_axi_aresetn &&
+        (s_axi_awready || s_axi_wready || s_axi_arready || s_axi_bvalid || s_axi_rvalid))
+      fail($sformatf("axi edge %0d: AXI ready or valid high while s_axi_aresetn is asserted (%b%b%b%b%b)", axi_edges,
+                     s_axi_awready, s_axi_wready, s_axi_arready, s_axi_bvalid, s_axi_rvalid));
+    if (axi_edges > 2 && !rst_n && s_axi_aresetn && (s_axi_awready || s_axi_wready || s_axi_arready))
+      fail($sformatf("axi edge %0d: AXI ready high while rst_n is asserted", axi_edges));
+    if (s_axi_aresetn && core_ready_seen &&
+        ($isunknown({s_axi_awready, s_axi_wready, s_axi_arready, s_axi_bvalid, s_axi_rvalid})))
+      fail($sformatf("axi edge %0d: AXI control output unknown after reset", axi_edges));
+  end
+
+  // an access waits through an AXI reset, and a reset during its response aborts it
+  task automatic axi_write(input bit [11:0] address, input bit [31:0] data, input bit [3:0] strobe,
+                           output bit [1:0] response, output bit aborted);
+    bit address_done;
+    bit data_done;
+    @(negedge clk);
+    s_axi_awvalid = 1;
+    s_axi_awaddr = address;
+    s_axi_wvalid = 1;
+    s_axi_wdata = data;
+    s_axi_wstrb = strobe;
+    address_done = 0;
+    data_done = 0;
+    aborted = 0;
+    response = 2'b11;
+    while (!(address_done && data_done)) begin
+      @(posedge axi_clk);
+      if (s_axi_awvalid && s_axi_awready)
+        address_done = 1;
+      if (s_axi_wvalid && s_axi_wready)
+        data_done = 1;
+      @(negedge clk);
+      if (address_done)
+        s_axi_awvalid = 0;
+      if (data_done)
+        s_axi_wvalid = 0;
+    end
+    forever begin
+      @(posedge axi_clk);
+      if (!s_axi_aresetn) begin
+        aborted = 1;
+        break;
+      end
+      if (s_axi_bvalid && s_axi_bready) begin
+        response = s_axi_bresp;
+        break;
+      end
+    end
+    @(negedge clk);
+  endtask
+
+  task automatic axi_read(input bit [11:0] address, output bit [31:0] data, output bit [1:0] response,
+                          output bit aborted);
+    @(negedge clk);
+    s_axi_arvalid = 1;
+    s_axi_araddr = address;
+    aborted = 0;
+    response = 2'b11;
+    data = '0;
+    forever begin
+      @(posedge axi_clk);
+      if (s_axi_arvalid && s_axi_arready)
+        break;
+    end
+    @(negedge clk);
+    s_axi_arvalid = 0;
+    forever begin
+      @(posedge axi_clk);
+      if (!s_axi_aresetn) begin
+        aborted = 1;
+        break;
+      end
+      if (s_axi_rvalid && s_axi_rready) begin
+        data = s_axi_rdata;
+        response = s_axi_rresp;
+        break;
+      end
+    end
+    @(negedge clk);
+  endtask
+
+  task automatic write_register(input bit [11:0] address, input bit [31:0] data);
+    bit [1:0] response;
+    bit aborted;
+    axi_write(address, data, 4'hF, response, aborted);
+    if (aborted || response != 2'b00)
+      fail($sformatf("write of %03h: response %b%s", address, response, aborted ? " (aborted)" : ""));
+  endtask
+
+  task automatic read_register(input bit [11:0] address, output bit [31:0] data);
+    bit [1:0] response;
+    bit aborted;
+    axi_read(address, data, response, aborted);
+    if (aborted || response != 2'b00)
+      fail($sformatf("read of %03h: response %b%s", address, response, aborted ? " (aborted)" : ""));
+  endtask
+
+  task automatic expect_register(input bit [11:0] address, input bit [31:0] expected, input string what);
+    bit [31:0] data;
+    read_register(address, data);
+    if (data !== expected)
+      fail($sformatf("%s: register %03h reads %08h, expected %08h", what, address, data, expected));
+  endtask
+
+  // thresholds change only while no update is in flight, so the scoreboard takes them at once
+  task automatic set_thresholds(input int unsigned packets, input int unsigned bytes);
+    write_register(REG_PKT_THRESHOLD, packets);
+    write_register(REG_BYTE_THRESHOLD, bytes);
+    sb.pkt_threshold = packets & 32'hFF_FFFF;
+    sb.byte_threshold = bytes;
+  endtask
+
+  // the count restarts at the write, so the schedule is taken from the response edge
+  task automatic set_epoch_length(input int unsigned cycles, input int guard);
+    int current;
+    current = epoch_at(edge_number);
+    write_register(REG_EPOCH_LENGTH, cycles);
+    epoch_base = current;
+    epoch_start = edge_number;
+    epoch_length = cycles < EPOCH_LENGTH_MIN ? EPOCH_LENGTH_MIN : cycles;
+    epoch_guard = guard;
+  endtask
+
+  task automatic wait_epoch_offset(input longint offset);
+    @(posedge clk);
+    while (((edge_number - epoch_start) % epoch_length) != offset)
+      @(posedge clk);
+  endtask
+
+  task automatic check_epoch_register(input string what);
+    bit [31:0] data;
+    int expected;
+    read_register(REG_EPOCH, data);
+    expected = epoch_at(edge_number);
+    if (near_boundary(edge_number))
+      $display("note: %s epoch read near a boundary, not compared", what);
+    else if (int'(data) != expected)
+      fail($sformatf("%s: EPOCH reads %0d, expected %0d", what, data, expected));
+  endtask
+
+  // control writes happen only with no traffic in flight
+  task automatic clear_counters(input bit drops, input bit errors);
+    write_register(REG_CONTROL, {30'b0, errors, drops});
+    repeat (8)
+      @(posedge clk);
+    if (drops) begin
+      for (int p = 0; p < STAGES; p++)
+        sb.drops[p] = 0;
+      sb.drops_exact = 1;
+    end
+    if (errors) begin
+      sb.notice_errors = 0;
+      sb.lost_count = 0;
+      sb.errors_exact = 1;
+    end
+  endtask
+
+  task automatic wait_ready(input string what, input int limit);
+    int waited;
+    waited = 0;
+    while (!(desc_ready === 4'hF && deq_ready === 2'b11)) begin
+      @(posedge clk);
+      waited++;
+      if (waited > limit) begin
+        fail($sformatf("%s: ready still low after %0d cycles", what, limit));
+        break;
+      end
+    end
+  endtask
+
+  // where the traffic manager discards its queue instead of draining it, buffered notices may count as errors
+  task automatic flow_clear(input bit drain);
+    bit [31:0] status;
+    if (drain) begin
+      drain_traffic_manager();
+    end else begin
+      flush_traffic_manager();
+      sb.errors_exact = 0;
+    end
+    write_register(REG_CONTROL, 32'h4);
+    wait_ready("flow clear", 2000);
+    read_register(REG_STATUS, status);
+    if (status[2])
+      fail("flow clear: STATUS still busy after ready returned");
+    sb.reset_flows();
+  endtask
+
+  task automatic check_counters(input string what);
+    bit [31:0] data;
+    for (int p = 0; p < STAGES; p++) begin
+      read_register(REG_DROP_COUNT0 + 12'(4 * p), data);
+      if (sb.drops_exact && longint'(data) != sb.drops[p])
+        fail($sformatf("%s: DROP_COUNT%0d reads %0d, expected %0d", what, p, data, sb.drops[p]));
+    end
+    read_register(REG_NOTICE_ERRORS, data);
+    if (sb.errors_exact && longint'(data) != sb.notice_errors)
+      fail($sformatf("%s: NOTICE_ERRORS reads %0d, expected %0d", what, data, sb.notice_errors));
+    read_register(REG_LOST_COUNT, data);
+    if (sb.errors_exact && longint'(data) != sb.lost_count)
+      fail($sformatf("%s: LOST_COUNT reads %0d, expected %0d", what, data, sb.lost_count));
+    if (!sb.drops_exact || !sb.errors_exact)
+      $display("note: %s counters partly unchecked (drops exact %0d, errors exact %0d)", what,
+               sb.drops_exact, sb.errors_exact);
+  endtask
+
+  // tap
+  typedef enum int {
+    TEST_LOGIC_RESET, RUN_TEST_IDLE, SELECT_DR, CAPTURE_DR, SHIFT_DR, EXIT1_DR, PAUSE_DR, EXIT2_DR,
+    UPDATE_DR, SELECT_IR, CAPTURE_IR, SHIFT_IR, EXIT1_IR, PAUSE_IR, EXIT2_IR, UPDATE_IR
+  } tap_state_t;
+
+  tap_state_t tap_state = TEST_LOGIC_RESET;
+  bit loosen_at_update = 0;
+
+  function automatic tap_state_t tap_next(tap_state_t state, bit mode);
+    case (state)
+      TEST_LOGIC_RESET: return mode ? TEST_LOGIC_RESET : RUN_TEST_IDLE;
+      RUN_TEST_IDLE: return mode ? SELECT_DR : RUN_TEST_IDLE;
+      SELECT_DR: return mode ? SELECT_IR : CAPTURE_DR;
+      CAPTURE_DR: return mode ? EXIT1_DR : SHIFT_DR;
+      SHIFT_DR: return mode ? EXIT1_DR : SHIFT_DR;
+      EXIT1_DR: return mode ? UPDATE_DR : PAUSE_DR;
+      PAUSE_DR: return mode ? EXIT2_DR : PAUSE_DR;
+      EXIT2_DR: return mode ? UPDATE_DR : SHIFT_DR;
+      UPDATE_DR: return mode ? SELECT_DR : RUN_TEST_IDLE;
+      SELECT_IR: return mode ? TEST_LOGIC_RESET : CAPTURE_IR;
+      CAPTURE_IR: return mode ? EXIT1_IR : SHIFT_IR;
+      SHIFT_IR: return mode ? EXIT1_IR : SHIFT_IR;
+      EXIT1_IR: return mode ? UPDATE_IR : PAUSE_IR;
+      PAUSE_IR: return mode ? EXIT2_IR : PAUSE_IR;
+      EXIT2_IR: return mode ? UPDATE_IR : SHIFT_IR;
+      default: return mode ? SELECT_DR : RUN_TEST_IDLE;
+    endcase
+  endfunction
+
+  always @(posedge tck or negedge trst_n) begin
+    if (!trst_n) begin
+      tap_state <= TEST_LOGIC_RESET;
+    end else begin
+      if ((tap_state == SHIFT_DR || tap_state == SHIFT_IR) && $isunknown(tdo))
+        fail("tdo unknown in a shift state");
+      // decisions in flight when BIST takes the macros are left free
+      if (loosen_at_update && tap_next(tap_state, tms) == UPDATE_DR) begin
+        sb.loosen_in_flight();
+        loose_window = 1;
+      end
+      tap_state <= tap_next(tap_state, tms);
+    end
+  end
+
+  task automatic tap_step(input bit mode, input bit data_in, output bit data_out);
+    @(negedge tck);
+    tms = mode;
+    tdi = data_in;
+    @(posedge tck);
+    data_out = tdo;
+  endtask
+
+  task automatic tap_reset();
+    bit ignored;
+    repeat (5)
+      tap_step(1, 0, ignored);
+    tap_step(0, 0, ignored);
+  endtask
+
+  // from Run-Test/Idle back to Run-Test/Idle
+  task automatic tap_shift_ir(input bit [3:0] code, output bit [3:0] captured);
+    bit ignored;
+    tap_step(1, 0, ignored);
+    tap_step(1, 0, ignored);
+    tap_step(0, 0, ignored);
+    tap_step(0, 0, ignored);
+    for (int i = 0; i < 4; i++)
+      tap_step(i == 3, code[i], captured[i]);
+    tap_step(1, 0, ignored);
+    tap_step(0, 0, ignored);
+  endtask
+
+  task automatic tap_shift_dr(input int length, input bit [127:0] data_in, output bit [127:0] data_out);
+    bit ignored;
+    data_out = '0;
+    tap_step(1, 0, ignored);
+    tap_step(0, 0, ignored);
+    tap_step(0, 0, ignored);
+    for (int i = 0; i < length; i++)
+      tap_step(i == length - 1, data_in[i], data_out[i]);
+    tap_step(1, 0, ignored);
+    tap_step(0, 0, ignored);
+  endtask
+
+  task automatic tap_instruction(input bit [3:0] code);
+    bit [3:0] captured;
+    tap_shift_ir(code, captured);
+    if (captured != 4'b0001)
+      fail($sformatf("IR captured %b, expected 0001", captured));
+  endtask
+
+  task automatic check_idcode(input string what);
+    bit [127:0] data;
+    tap_shift_dr(32, 128'h0, data);
+    if (data[31:0] !== IDCODE_VALUE)
+      fail($sformatf("%s: IDCODE reads %08h, expected %08h", what, data[31:0], IDCODE_VALUE));
+  endtask
+
+  // fail bits of every macro, then the done bits, then the cycle count
+  localparam int MACROS = 4 * NUM_BANKS + 8;
+
+  task automatic read_bist_status(output bit [MACROS-1:0] fail_bits, output bit [4:0] done_bits,
+                                  output int cycles);
+    bit [127:0] data;
+    tap_instruction(IR_MBIST_STATUS);
+    tap_shift_dr(MACROS + 21, 128'h0, data);
+    fail_bits = data[MACROS-1:0];
+    done_bits = data[MACROS +: 5];
+    cycles = int'(data[MACROS + 5 +: 16]);
+  endtask
+
+  task automatic set_bist_run(input bit run);
+    bit [127:0] ignored;
+    tap_instruction(IR_MBIST_RUN);
+    tap_shift_dr(1, {127'b0, run}, ignored);
+  endtask
+
+  // start-up
+  task automatic start_up();
+    rst_n = 0;
+    s_axi_aresetn = 0;
+    trst_n = 0;
+    repeat (6)
+      @(posedge clk);
+    #(clk_high_ps * 0.4ps);
+    rst_n = 1;
+    s_axi_aresetn = 1;
+    trst_n = 1;
+    wait_ready("start-up", 1000);
+    @(negedge clk);
+  endtask
+
+  task automatic finish_run();
+    lanes_paused = 0;
+    generator_mode = 0;
+    wait_lanes_empty();
+    check_counters("end of run");
+    repeat (4)
+      @(posedge clk);
+    failures += sb.errors;
+    $display("descriptors %0d, updates %0d, dropped %0d, decisions %0d, bulk %0d, free-order %0d, notices %0d",
+             sb.stat_descriptors, sb.stat_updates, sb.stat_drops, sb.stat_decisions, sb.stat_bulk,
+             sb.stat_free_order, sb.stat_notices);
+    $display("enqueue words checked %0d, cycles %0d", enqueue_words, edge_number);
+    if (failures == 0)
+      $display("BENCH PASS");
+    else begin
+      $display("%0d failures", failures);
+      $display("BENCH FAIL");
+    end
+    $finish;
+  endtask
+
+  // key helpers
+  function automatic bit [103:0] random_key();
+    return {$urandom(), $urandom(), $urandom(), $urandom()};
+  endfunction
+
+  function automatic bit [103:0] key_like(bit [73:0] mask, bit [73:0] target);
+    bit [103:0] key;
+    if (!solve_key(mask, target, random_key(), key))
+      $fatal(1, "no key for mask %h", mask);
+    return key;
+  endfunction
+
+  // the five hashes span only 32 dimensions, so a key is pinned to its banks by the top hash bits and checked
+  function automatic bit [103:0] key_in_banks(bit [103:0] reference, bit [103:0] avoid [$]);
+    bit [73:0] mask;
+    bit [73:0] reference_hash;
+    bit [103:0] key;
+    bit accepted;
+    mask = '0;
+    for (int s = 0; s < STAGES; s++)
+      mask[16*s + 13 +: 3] = 3'b111;
+    reference_hash = hash_key(reference);
+    for (int attempt = 0; attempt < 1000; attempt++) begin
+      key = key_like(mask, reference_hash);
+      accepted = 1;
+      for (int s = 0; s < STAGES; s++) begin
+        bit [15:0] hash;
+        hash = stage_hash(hash_key(key), s);
+        if (bank_of(hash) != bank_of(stage_hash(reference_hash, s)))
+          accepted = 0;
+        foreach (avoid[i])
+          if (row_of(hash) == row_of(stage_hash(hash_key(avoid[i]), s)))
+            accepted = 0;
+      end
+      if (accepted)
+        return key;
+    end
+    $fatal(1, "no key in the banks of %h", reference);
+    return key;
+  endfunction
+
+  function automatic int key_flow(int lane, bit [103:0] key);
+    return flow_of(lane, hash_key(key));
+  endfunction
+
+  task automatic fill_pool(input int size);
+    for (int k = 0; k < LANES; k++)
+      for (int i = 0; i < size; i++)
+        pool_key[k][i] = random_key();
+    generator_pool = size;
+  endtask
+
+  // decisions per flow, for the runs' own checks
+  int last_decision [FLOWS];
+  longint last_decision_edge [FLOWS];
+  int watched_flow = -1;
+  int latency_min = 1000;
+  int latency_max = -1;
+  longint accept_edges [LANES][$];
+
+  initial
+    for (int f = 0; f < FLOWS; f++) begin
+      last_decision[f] = -1;
+      last_decision_edge[f] = 0;
+    end
+
+  always @(posedge clk) begin
+    for (int k = 0; k < LANES; k++) begin
+      if (!rst_n) begin
+        accept_edges[k].delete();
+      end else begin
+        if (desc_valid[k] && desc_ready[k])
+          accept_edges[k].push_back(edge_number);
+        if (steer_valid[k] === 1'b1) begin
+          int f;
+          int latency;
+          f = int'(steer_flow[12*k +: 12]);
+          if (accept_edges[k].size() == 0) begin
+            fail($sformatf("edge %0d lane %0d: decision without a descriptor", edge_number, k));
+          end else begin
+            latency = int'(edge_number - 1 - accept_edges[k].pop_front());
+            if (latency < latency_min)
+              latency_min = latency;
+            if (latency > latency_max)
+              latency_max = latency;
+            if (latency != LATENCY)
+              fail($sformatf("edge %0d lane %0d: decision latency %0d cycles", edge_number, k, latency));
+          end
+          // a flow that keeps sending never returns from bulk to priority
+          if (f == watched_flow && last_decision[f] == 1 && steer_bulk[k] == 1'b0 &&
+              edge_number - last_decision_edge[f] < epoch_length)
+            fail($sformatf("edge %0d: flow %03h went from bulk to priority while sending", edge_number, f));
+          last_decision[f] = steer_bulk[k];
+          last_decision_edge[f] = edge_number;
+        end
+      end
+    end
+  end
+
+  task automatic expect_decision(input int flow, input int expected, input string what);
+    if (last_decision[flow] != expected)
+      fail($sformatf("%s: flow %03h decided %0d, expected %0d", what, flow, last_decision[flow], expected));
+  endtask
+
+  task automatic send_and_wait(input int lane, input bit [103:0] key, input int length);
+    push_descriptor(lane, key, length);
+    wait_lanes_empty();
+  endtask
+
+  task automatic print_latency();
+    if (latency_max < 0)
+      fail("no decision was measured");
+    else
+      $display("FIGURE decision_latency_cycles %0d", latency_max);
+  endtask
+
+  // peak workload
+  task automatic run_workload();
+    longint start_edge;
+    longint start_descriptors;
+    longint start_notices;
+    longint start_updates;
+    longint start_drops;
+    longint cycles;
+    cycle_limit = 12000;
+    set_thresholds(8, 12000);
+    fill_pool(512);
+    generator_rate = 100;
+    generator_mode = 1;
+    notice_rate = 2;
+    traffic_manager_on = 1;
+    repeat (400)
+      @(posedge clk);
+    start_edge = edge_number;
+    start_descriptors = accepted_descriptors;
+    start_notices = accepted_notices;
+    start_updates = sb.stat_updates;
+    start_drops = sb.stat_drops;
+    repeat (4000)
+      @(posedge clk);
+    cycles = edge_number - start_edge;
+    $display("FIGURE updates_per_cycle %f", real'(accepted_descriptors - start_descriptors) / real'(cycles));
+    $display("FIGURE notices_per_cycle %f", real'(accepted_notices - start_notices) / real'(cycles));
+    $display("FIGURE drop_rate %f", real'(sb.stat_drops - start_drops) / real'(sb.stat_updates - start_updates));
+    $display("FIGURE window_cycles %0d", cycles);
+    generator_mode = 0;
+    wait_lanes_empty();
+    print_latency();
+  endtask
+
+  // latency without contention
+  task automatic run_latency();
+    cycle_limit = 4000;
+    for (int k = 0; k < LANES; k++) begin
+      push_idle(k, 40 * k);
+      push_descriptor(k, random_key(), 64);
+    end
+    wait_lanes_empty();
+    for (int k = 0; k < LANES; k++)
+      push_descriptor(k, random_key(), 1500);
+    wait_lanes_empty();
+    print_latency();
+    if (latency_min != latency_max)
+      fail($sformatf("latency varies from %0d to %0d cycles", latency_min, latency_max));
+  endtask
+
+  // line-rate flows, a slower heavy flow in the same banks, notices two a cycle
+  task automatic run_elephant();
+    bit [103:0] elephant [LANES];
+    bit [103:0] second [LANES];
+    bit [103:0] slow;
+    bit [103:0] avoid [$];
+    int slow_flow;
+    cycle_limit = 30000;
+    set_thresholds(64, 32'hFFFF_FFFF);
+    fill_pool(512);
+
+    // one line-rate flow per lane
+    for (int k = 0; k < LANES; k++) begin
+      elephant[k] = random_key();
+      second[k] = random_key();
+      for (int i = 0; i < 600; i++)
+        push_descriptor(k, elephant[k], 64 + i % 1400);
+    end
+    wait_lanes_empty();
+    drain_traffic_manager();
+    for (int k = 0; k < LANES; k++)
+      push_descriptor(k, elephant[k], 64);
+    wait_lanes_empty();
+    for (int k = 0; k < LANES; k++)
+      expect_decision(key_flow(k, elephant[k]), 1, "line-rate flow after drain");
+
+    // a slower heavy flow in the banks of a line-rate flow, the other lanes random
+    avoid.delete();
+    avoid.push_back(elephant[0]);
+    slow = key_in_banks(elephant[0], avoid);
+    slow_flow = key_flow(1, slow);
+    for (int i = 0; i < 1500; i++) begin
+      push_descriptor(0, elephant[0], 1500);
+      if (i % 4 == 0)
+        push_descriptor(1, slow, 200);
+      else
+        push_descriptor(1, pool_key[1][$urandom_range(0, 511)], random_length());
+      push_descriptor(2, pool_key[2][$urandom_range(0, 511)], random_length());
+      push_descriptor(3, pool_key[3][$urandom_range(0, 511)], random_length());
+    end
+    wait_lanes_empty();
+    drain_traffic_manager();
+    push_descriptor(1, slow, 200);
+    wait_lanes_empty();
+    expect_decision(slow_flow, 1, "second heavy flow in the line-rate flow's banks");
+    if (sb.stat_drops == 0)
+      fail("no update was dropped in the line-rate flow's banks");
+
+    // two line-rate flows per lane
+    for (int k = 0; k < LANES; k++)
+      for (int i = 0; i < 600; i++)
+        push_descriptor(k, i % 2 ? second[k] : elephant[k], 700);
+    wait_lanes_empty();
+    drain_traffic_manager();
+    for (int k = 0; k < LANES; k++) begin
+      push_descriptor(k, second[k], 64);
+      push_descriptor(k, elephant[k], 64);
+    end
+    wait_lanes_empty();
+    for (int k = 0; k < LANES; k++) begin
+      expect_decision(key_flow(k, second[k]), 1, "second line-rate flow after drain");
+      expect_decision(key_flow(k, elephant[k]), 1, "first line-rate flow after drain");
+    end
+
+    // no notice increment or decrement lost
+    if (sb.notice_errors != 0 || sb.lost_count != 0)
+      fail("the scoreboard counted notice errors or lost entries");
+    check_counters("line-rate flows");
+  endtask
+
+  // short epochs, lost counts, the tag wrap and saturation
+  task automatic run_aging();
+    bit [103:0] steady;
+    bit [103:0] lost_key;
+    bit [103:0] returning;
+    bit [103:0] hammer;
+    int lost_flow;
+    int returning_flow;
+    int return_epoch;
+    longint target_edge;
+    cycle_limit = 420000;
+    set_thresholds(8, 32'hFFFF_FFFF);
+    set_epoch_length(1024, 24);
+
+    // a count held outstanding reaches 8191 and is lost
+    lost_key = random_key();
+    lost_flow = key_flow(2, lost_key);
+    held_flow = lost_flow;
+    for (int i = 0; i < COUNT_LOST + 20; i++)
+      push_descriptor(2, lost_key, 100);
+    wait_lanes_empty();
+    if (!sb.flow_is_lost(lost_flow))
+      fail("the held flow did not reach the lost count");
+    release_held_flow();
+    drain_traffic_manager();
+    check_counters("lost entry");
+
+    // a steady elephant over short epochs, and a lost entry that stays in priority
+    steady = random_key();
+    watched_flow = key_flow(1, steady);
+    check_epoch_register("short epochs");
+    for (int i = 0; i < 512; i++) begin
+      push_descriptor(1, steady, 900);
+      push_idle(1, 15);
+      if (i % 4 == 0) begin
+        push_descriptor(2, lost_key, 900);
+        push_idle(2, 63);
+      end
+    end
+    wait_lanes_empty();
+    expect_decision(watched_flow, 1, "steady elephant");
+    expect_decision(lost_flow, 0, "lost entry");
+    watched_flow = -1;
+
+    // a bucket idle for exactly 256 epochs is scrubbed before its flow returns
+    returning = random_key();
+    returning_flow = key_flow(3, returning);
+    wait_epoch_offset(100);
+    for (int i = 0; i < 20; i++)
+      push_descriptor(3, returning, 500);
+    wait_lanes_empty();
+    return_epoch = epoch_at(edge_number) + 256;
+    drain_traffic_manager();
+    if (sb.flow_count(returning_flow) != 0 || sb.flow_is_bulk(returning_flow))
+      fail("returning flow is not in priority with count 0");
+    target_edge = epoch_start + longint'(return_epoch - epoch_base) * epoch_length + epoch_length / 2;
+    while (edge_number < target_edge - 1000)
+      repeat (1000)
+        @(posedge clk);
+    check_epoch_register("256 epochs later");
+    while (edge_number < target_edge)
+      @(posedge clk);
+    push_descriptor(3, returning, 500);
+    wait_lanes_empty();
+    expect_decision(returning_flow, 0, "flow returning after 256 epochs");
+
+    // a flow clear ends the lost state
+    flow_clear(1);
+    wait_epoch_offset(100);
+    for (int i = 0; i < 12; i++) begin
+      push_descriptor(2, lost_key, 900);
+      push_idle(2, 63);
+    end
+    wait_lanes_empty();
+    expect_decision(lost_flow, 1, "former lost entry after a flow clear");
+    check_counters("after the flow clear");
+
+    // byte counts saturate at 32 bits, where a wrapped count would fall below the threshold
+    set_epoch_length(32'hFFFF_FFFF, 0);
+    set_thresholds(24'hFF_FFFF, 32'hFFFF_FFFE);
+    hammer = random_key();
+    for (int i = 0; i < 66500; i++) begin
+      for (int k = 0; k < LANES; k++)
+        push_descriptor(k, hammer, 16383);
+      while (lane_queue[0].size() > 64)
+        @(posedge clk);
+    end
+    wait_lanes_empty();
+    flow_clear(0);
+    clear_counters(0, 1);
+    send_and_wait(0, hammer, 64);
+    expect_decision(key_flow(0, hammer), 1, "flow whose byte count saturated");
+  endtask
+
+  // each reset alone, in mid-traffic
+  task automatic run_resets();
+    bit [127:0] tap_data;
+    longint release_edge;
+    int waited;
+    cycle_limit = 20000;
+    fill_pool(256);
+    set_thresholds(6, 20000);
+    generator_rate = 100;
+    generator_mode = 1;
+    repeat (400)
+      @(posedge clk);
+
+    // core reset between edges, with every lane presenting through it
+    @(posedge clk);
+    #(clk_high_ps * 0.3ps);
+    rst_n = 0;
+    #1ps;
+    if (desc_ready !== 4'h0 || deq_ready !== 2'b00)
+      fail("desc_ready or deq_ready still high after rst_n fell");
+    repeat (5)
+      @(posedge clk);
+    #(clk_high_ps * 0.6ps);
+    rst_n = 1;
+    release_edge = edge_number;
+    epoch_base = 0;
+    epoch_start = edge_number;
+    epoch_length = EPOCH_LENGTH_RESET;
+    epoch_guard = 0;
+    waited = 0;
+    while (desc_ready !== 4'hF) begin
+      @(posedge clk);
+      if (++waited > 200) begin
+        fail("desc_ready did not rise within 200 cycles of the core reset's release");
+        break;
+      end
+    end
+    if (desc_valid !== 4'hF)
+      fail("lanes were not presenting descriptors when ready returned");
+    $display("core reset: ready %0d cycles after release", edge_number - release_edge);
+    repeat (400)
+      @(posedge clk);
+    check_epoch_register("after core reset");
+    lanes_paused = 1;
+    repeat (LATENCY + 4)
+      @(posedge clk);
+    set_thresholds(6, 20000);
+    lanes_paused = 0;
+    repeat (300)
+      @(posedge clk);
+
+    // axi reset during a read's response, with a read and a write presented through it
+    @(negedge clk);
+    s_axi_arvalid = 1;
+    s_axi_araddr = REG_PKT_THRESHOLD;
+    do
+      @(posedge axi_clk);
+    while (!s_axi_arready);
+    #(clk_high_ps * 0.5ps);
+    s_axi_aresetn = 0;
+    #1ps;
+    if (s_axi_arready !== 1'b0 || s_axi_awready !== 1'b0 || s_axi_wready !== 1'b0 || s_axi_rvalid !== 1'b0 ||
+        s_axi_bvalid !== 1'b0)
+      fail($sformatf("AXI outputs after s_axi_aresetn fell: arready %b awready %b wready %b rvalid %b bvalid %b",
+                     s_axi_arready, s_axi_awready, s_axi_wready, s_axi_rvalid, s_axi_bvalid));
+    s_axi_awvalid = 1;
+    s_axi_awaddr = REG_BYTE_THRESHOLD;
+    s_axi_wvalid = 1;
+    s_axi_wdata = 20000;
+    s_axi_wstrb = 4'hF;
+    repeat (3)
+      @(posedge axi_clk);
+    #(clk_high_ps * 1.5ps);
+    s_axi_aresetn = 1;
+    waited = 0;
+    while (!(s_axi_arready && s_axi_awready && s_axi_wready)) begin
+      @(posedge axi_clk);
+      if (++waited > 4) begin
+        fail("AXI ready did not rise within four cycles of the AXI reset's release");
+        break;
+      end
+    end
+    @(negedge clk);
+    s_axi_arvalid = 0;
+    s_axi_awvalid = 0;
+    s_axi_wvalid = 0;
+    waited = 0;
+    do begin
+      @(posedge axi_clk);
+      waited++;
+    end while (!(s_axi_rvalid && s_axi_rready) && waited < 20);
+    if (s_axi_rdata !== 32'd6 || s_axi_rresp !== 2'b00)
+      fail($sformatf("first read after AXI reset: %08h response %b, expected 6", s_axi_rdata, s_axi_rresp));
+    repeat (4)
+      @(posedge axi_clk);
+    expect_register(REG_BYTE_THRESHOLD, 20000, "configuration after AXI reset");
+    repeat (300)
+      @(posedge clk);
+
+    // tap reset with tck stopped, then a Shift-DR at once
+    tap_reset();
+    tap_instruction(IR_BYPASS);
+    @(negedge tck);
+    tck_running = 0;
+    #25ns;
+    trst_n = 0;
+    #40ns;
+    trst_n = 1;
+    #5ns;
+    tck_running = 1;
+    check_idcode("first access after trst_n");
+    repeat (300)
+      @(posedge clk);
+    generator_mode = 0;
+    wait_lanes_empty();
+
+    // test mode cleared by trst_n, with no traffic while it is set
+    lanes_paused = 1;
+    drain_traffic_manager();
+    traffic_manager_on = 0;
+    tap_instruction(IR_TEST_MODE);
+    tap_shift_dr(1, 128'h1, tap_data);
+    tap_shift_dr(1, 128'h1, tap_data);
+    if (tap_data[0] !== 1'b1)
+      fail("TEST_MODE did not capture the test mode just set");
+    @(negedge tck);
+    tck_running = 0;
+    #25ns;
+    trst_n = 0;
+    #40ns;
+    trst_n = 1;
+    #5ns;
+    tck_running = 1;
+    check_idcode("after trst_n with test mode set");
+    tap_instruction(IR_TEST_MODE);
+    tap_shift_dr(1, 128'h0, tap_data);
+    if (tap_data[0] !== 1'b0)
+      fail("test mode still set after trst_n");
+    repeat (20)
+      @(posedge clk);
+    lanes_paused = 0;
+    traffic_manager_on = 1;
+    generator_mode = 1;
+    repeat (300)
+      @(posedge clk);
+    generator_mode = 0;
+  endtask
+
+  // register interface
+  task automatic run_registers();
+    bit [31:0] data;
+    bit [1:0] response;
+    bit aborted;
+    longint read_edge;
+    longint write_edge;
+    longint clear_start;
+    longint clear_end;
+    longint drop_history [$];
+    bit [103:0] bank_keys [8];
+    bit [103:0] base;
+    bit [103:0] avoid [$];
+    bit matched;
+    int count_flow;
+    bit [103:0] count_key;
+    cycle_limit = 20000;
+
+    // reset values
+    expect_register(REG_ID, ID_VALUE, "reset value");
+    expect_register(REG_CONTROL, 0, "reset value");
+    expect_register(REG_PKT_THRESHOLD, PKT_THRESHOLD_RESET, "reset value");
+    expect_register(REG_BYTE_THRESHOLD, BYTE_THRESHOLD_RESET, "reset value");
+    expect_register(REG_EPOCH_LENGTH, EPOCH_LENGTH_RESET, "reset value");
+    expect_register(REG_EPOCH, 0, "reset value");
+    for (int p = 0; p < STAGES; p++)
+      expect_register(REG_DROP_COUNT0 + 12'(4 * p), 0, "reset value");
+    expect_register(REG_NOTICE_ERRORS, 0, "reset value");
+    expect_register(REG_LOST_COUNT, 0, "reset value");
+    expect_register(REG_STATUS, 1, "reset value");
+    expect_register(REG_PKT_THRESHOLD | 12'h3, PKT_THRESHOLD_RESET, "address bits 1:0 ignored");
+
+    // byte strobes and field widths
+    axi_write(REG_PKT_THRESHOLD, 32'hAABBCCDD, 4'b0101, response, aborted);
+    expect_register(REG_PKT_THRESHOLD, 32'h00BB04DD, "wstrb 0101");
+    write_register(REG_PKT_THRESHOLD, 32'hFFFFFFFF);
+    expect_register(REG_PKT_THRESHOLD, 32'h00FFFFFF, "24-bit threshold");
+    axi_write(REG_BYTE_THRESHOLD, 32'h12345678, 4'b1000, response, aborted);
+    expect_register(REG_BYTE_THRESHOLD, 32'h12100000, "wstrb 1000");
+    axi_write(REG_BYTE_THRESHOLD, 32'h9ABCDEF0, 4'b0010, response, aborted);
+    expect_register(REG_BYTE_THRESHOLD, 32'h1210DE00, "wstrb 0010");
+
+    // read-only, write-one-pulse and unmapped addresses
+    write_register(REG_ID, 32'h0);
+    expect_register(REG_ID, ID_VALUE, "write to ID ignored");
+    write_register(REG_EPOCH, 32'h55);
+    expect_register(REG_EPOCH, 0, "write to EPOCH ignored");
+    write_register(REG_DROP_COUNT0, 32'h77);
+    expect_register(REG_DROP_COUNT0, 0, "write to DROP_COUNT0 ignored");
+    write_register(REG_CONTROL, 32'h3);
+    expect_register(REG_CONTROL, 0, "CONTROL reads 0");
+    foreach (bank_keys[i]) begin
+      bit [11:0] address;
+      address = i == 0 ? 12'h018 : i == 1 ? 12'h01C : i == 2 ? 12'h03C : i == 3 ? 12'h040 :
+                i == 4 ? 12'h100 : i == 5 ? 12'h800 : i == 6 ? 12'hFFC : 12'h03F;
+      axi_read(address, data, response, aborted);
+      if (response !== 2'b10 || data !== 32'h0)
+        fail($sformatf("unmapped read of %03h: %08h response %b", address, data, response));
+      axi_write(address, 32'hFFFFFFFF, 4'hF, response, aborted);
+      if (response !== 2'b10)
+        fail($sformatf("unmapped write of %03h: response %b", address, response));
+    end
+    expect_register(REG_PKT_THRESHOLD, 32'h00FFFFFF, "after unmapped writes");
+
+    // epoch length minimum and counting
+    foreach (bank_keys[i]) begin
+      int unsigned written;
+      int unsigned stored;
+      written = i == 0 ? 0 : i == 1 ? 100 : i == 2 ? 1023 : i == 3 ? 1024 : i == 4 ? 1025 :
+                i == 5 ? 32'hFFFFFFFF : i == 6 ? 32'h400 : 5000;
+      stored = written < EPOCH_LENGTH_MIN ? EPOCH_LENGTH_MIN : written;
+      write_register(REG_EPOCH_LENGTH, written);
+      expect_register(REG_EPOCH_LENGTH, stored, $sformatf("EPOCH_LENGTH after writing %0d", written));
+    end
+    set_epoch_length(1024, 24);
+    repeat (3 * 1024 + 512)
+      @(posedge clk);
+    check_epoch_register("EPOCH after three short epochs");
+
+    // a read and a write of one register accepted in the same cycle return the old value
+    write_register(REG_PKT_THRESHOLD, 32'h111);
+    @(negedge clk);
+    while (axi_clk !== 1'b1)
+      @(negedge clk);
+    s_axi_arvalid = 1;
+    s_axi_araddr = REG_PKT_THRESHOLD;
+    s_axi_awvalid = 1;
+    s_axi_awaddr = REG_PKT_THRESHOLD;
+    s_axi_wvalid = 1;
+    s_axi_wdata = 32'h222;
+    s_axi_wstrb = 4'hF;
+    read_edge = -1;
+    write_edge = -1;
+    while (s_axi_arvalid || s_axi_awvalid || s_axi_wvalid) begin
+      @(posedge axi_clk);
+      if (s_axi_arvalid && s_axi_arready)
+        read_edge = axi_edges;
+      if (s_axi_awvalid && s_axi_awready && s_axi_wvalid && s_axi_wready)
+        write_edge = axi_edges;
+      else if (s_axi_awvalid && s_axi_awready || s_axi_wvalid && s_axi_wready)
+        write_edge = -2;
+      @(negedge clk);
+      if (read_edge >= 0)
+        s_axi_arvalid = 0;
+      if (write_edge != -1) begin
+        s_axi_awvalid = 0;
+        s_axi_wvalid = 0;
+      end
+    end
+    while (!s_axi_rvalid)
+      @(posedge axi_clk);
+    data = s_axi_rdata;
+    repeat (6)
+      @(posedge axi_clk);
+    if (read_edge != write_edge)
+      fail($sformatf("read and write of one register were not accepted in one cycle (%0d, %0d)", read_edge,
+                     write_edge));
+    else if (data !== 32'h111)
+      fail($sformatf("read meeting a write returned %08h, expected the old value 111", data));
+    expect_register(REG_PKT_THRESHOLD, 32'h222, "after the meeting write");
+
+    // a drop counter clear against drops in every cycle
+    set_thresholds(1024, 1048576);
+    base = random_key();
+    avoid.delete();
+    foreach (bank_keys[i]) begin
+      bank_keys[i] = key_in_banks(base, avoid);
+      avoid.push_back(bank_keys[i]);
+    end
+    for (int i = 0; i < 300; i++)
+      for (int k = 0; k < LANES; k++)
+        push_descriptor(k, bank_keys[(4 * i + k) % 8], 100);
+    repeat (100)
+      @(posedge clk);
+    fork
+      begin
+        repeat (200) begin
+          @(posedge clk);
+          #1ps;
+          drop_history.push_back(sb.drops[0]);
+        end
+      end
+      begin
+        clear_start = drop_history.size();
+        write_register(REG_CONTROL, 32'h1);
+        clear_end = drop_history.size();
+      end
+    join
+    wait_lanes_empty();
+    read_register(REG_DROP_COUNT0, data);
+    matched = 0;
+    // the clear may take effect at any edge from the write to a few edges after its response
+    for (longint i = clear_start - 4; i <= clear_end + 8; i++)
+      if (i >= 0 && i < drop_history.size() && longint'(data) == sb.drops[0] - drop_history[i])
+        matched = 1;
+    if (!matched)
+      fail($sformatf("DROP_COUNT0 reads %0d after a clear in traffic, outside the drops after the clear",
+                     data));
+    clear_counters(1, 1);
+    check_counters("after a clear with no traffic");
+
+    // flow clear
+    count_key = random_key();
+    count_flow = key_flow(1, count_key);
+    traffic_manager_on = 0;
+    for (int i = 0; i < 5; i++)
+      push_descriptor(1, count_key, 100);
+    wait_lanes_empty();
+    write_register(REG_CONTROL, 32'h4);
+    read_register(REG_STATUS, data);
+    if (data[2] !== 1'b1)
+      fail($sformatf("STATUS %08h during a flow clear", data));
+    flush_traffic_manager();
+    wait_ready("flow clear", 2000);
+    sb.reset_flows();
+    traffic_manager_on = 1;
+    expect_register(REG_STATUS, 1, "STATUS after a flow clear");
+    set_thresholds(0, 32'hFFFFFFFF);
+    send_and_wait(1, count_key, 100);
+    expect_decision(count_flow, 1, "flow with count 0 after a flow clear");
+  endtask
+
+  // BIST through the tap
+  task automatic run_bist_to_end(input string what, output int cycles);
+    bit [MACROS-1:0] fail_bits;
+    bit [4:0] done_bits;
+    longint start_edge;
+    start_edge = edge_number;
+    do begin
+      repeat (400)
+        @(posedge clk);
+      read_bist_status(fail_bits, done_bits, cycles);
+    end while (done_bits != 5'b11111 && edge_number - start_edge < 30000);
+    if (done_bits != 5'b11111)
+      fail($sformatf("%s: BIST done bits %b after %0d cycles", what, done_bits, edge_number - start_edge));
+    if (fail_bits != 0)
+      fail($sformatf("%s: BIST fail bits %h", what, fail_bits));
+    for (int k = 0; k < STAGES; k++)
+      for (int m = 0; m < NUM_BANKS; m++)
+        $display("%s: BIST partition %0d macro %0d %s", what, k, m,
+                 fail_bits[NUM_BANKS * k + m] ? "FAIL" : "pass");
+    for (int m = 0; m < 8; m++)
+      $display("%s: BIST flow-state macro %0d %s", what, m, fail_bits[4 * NUM_BANKS + m] ? "FAIL" : "pass");
+  endtask
+
+  task automatic wait_ready_low(input string what);
+    int waited;
+    waited = 0;
+    while (desc_ready !== 4'h0 || deq_ready !== 2'b00) begin
+      @(posedge clk);
+      if (++waited > 200) begin
+        fail($sformatf("%s: ready did not fall", what));
+        break;
+      end
+    end
+  endtask
+
+  // tables are swept after BIST, so the scoreboard restarts from zeros once the ports are ready
+  task automatic resume_after_sweep(input string what);
+    lanes_paused = 1;
+    wait_ready(what, 3000);
+    @(negedge clk);
+    sb.reset_tables();
+    loose_window = 0;
+    lanes_paused = 0;
+  endtask
+
+  task automatic run_bist();
+    bit [127:0] data;
+    bit [MACROS-1:0] fail_bits;
+    bit [4:0] done_bits;
+    int cycles;
+    int first_cycles;
+    bit [31:0] status;
+    cycle_limit = 60000;
+
+    // idcode, bypass and the instruction capture
+    tap_reset();
+    check_idcode("after a tap reset");
+    tap_instruction(IR_BYPASS);
+    tap_shift_dr(16, 128'hC3A5, data);
+    if (data[15:0] !== 16'h874A)
+      fail($sformatf("BYPASS shifted out %04h, expected 874a", data[15:0]));
+    tap_instruction(4'b0110);
+    tap_shift_dr(8, 128'h81, data);
+    if (data[7:0] !== 8'h02)
+      fail($sformatf("unused instruction shifted out %02h, expected the bypass bit", data[7:0]));
+    tap_instruction(IR_IDCODE);
+    check_idcode("IDCODE instruction");
+
+    // BIST with no traffic
+    set_bist_run(1);
+    wait_ready_low("BIST start");
+    read_register(REG_STATUS, status);
+    if (status[1] !== 1'b1)
+      fail($sformatf("STATUS %08h while BIST runs", status));
+    run_bist_to_end("idle", first_cycles);
+    $display("FIGURE bist_cycles %0d", first_cycles);
+    if (first_cycles <= 0 || first_cycles >= 20000)
+      fail($sformatf("BIST took %0d cycles", first_cycles));
+    set_bist_run(0);
+    resume_after_sweep("after BIST");
+
+    // BIST in mid-traffic
+    fill_pool(256);
+    set_thresholds(4, 8000);
+    generator_rate = 70;
+    generator_mode = 1;
+    repeat (600)
+      @(posedge clk);
+    loosen_at_update = 1;
+    set_bist_run(1);
+    loosen_at_update = 0;
+    wait_ready_low("BIST in traffic");
+    flush_traffic_manager();
+    traffic_manager_on = 0;
+    sb.drops_exact = 0;
+    sb.errors_exact = 0;
+    run_bist_to_end("in traffic", cycles);
+    set_bist_run(0);
+    resume_after_sweep("after BIST in traffic");
+    traffic_manager_on = 1;
+    repeat (800)
+      @(posedge clk);
+
+    // BIST aborted by a tap reset
+    loosen_at_update = 1;
+    set_bist_run(1);
+    loosen_at_update = 0;
+    wait_ready_low("BIST before abort");
+    flush_traffic_manager();
+    traffic_manager_on = 0;
+    repeat (600)
+      @(posedge clk);
+    tap_reset();
+    resume_after_sweep("after BIST abort");
+    traffic_manager_on = 1;
+    read_bist_status(fail_bits, done_bits, cycles);
+    if (done_bits != 0)
+      fail($sformatf("done bits %b after an aborted BIST", done_bits));
+    repeat (800)
+      @(posedge clk);
+    generator_mode = 0;
+    wait_lanes_empty();
+    drain_traffic_manager();
+    clear_counters(1, 1);
+  endtask
+
+  // directed cases
+  task automatic run_directed();
+    bit [103:0] key;
+    bit [103:0] base;
+    bit [103:0] bank_keys [8];
+    bit [103:0] row_keys [3];
+    bit [103:0] rotation [8];
+    bit [103:0] starved;
+    bit [103:0] avoid [$];
+    bit [73:0] mask;
+    bit [73:0] target;
+    int flow;
+    longint notice_edge;
+    longint drops_before;
+    longint low_edges [$];
+    cycle_limit = 40000;
+
+    // back-to-back updates to one bucket from one lane, then merged from three, then one more on a fresh lane
+    set_thresholds(199, 32'hFFFFFFFF);
+    key = random_key();
+    for (int i = 0; i < 100; i++)
+      push_descriptor(0, key, 100);
+    wait_lanes_empty();
+    for (int i = 0; i < 33; i++)
+      for (int k = 0; k < 3; k++)
+        push_descriptor(k, key, 100);
+    wait_lanes_empty();
+    send_and_wait(3, key, 100);
+    expect_decision(key_flow(3, key), 1, "200th update of one bucket");
+    drain_traffic_manager();
+
+    // all lanes on one bank, with a full queue, drops and merges
+    set_thresholds(30, 32'hFFFFFFFF);
+    base = random_key();
+    avoid.delete();
+    foreach (bank_keys[i]) begin
+      bank_keys[i] = key_in_banks(base, avoid);
+      avoid.push_back(bank_keys[i]);
+    end
+    for (int i = 0; i < 200; i++)
+      for (int k = 0; k < LANES; k++)
+        push_descriptor(k, bank_keys[(4 * i + k) % 8], 300);
+    wait_lanes_empty();
+    avoid.delete();
+    foreach (row_keys[i]) begin
+      row_keys[i] = key_in_banks(base, avoid);
+      avoid.push_back(row_keys[i]);
+    end
+    for (int i = 0; i < 300; i++)
+      for (int k = 0; k < LANES; k++)
+        push_descriptor(k, row_keys[$urandom_range(0, 2)], 300);
+    wait_lanes_empty();
+    if (sb.stat_drops == 0)
+      fail("no drops with every lane on one bank");
+    drain_traffic_manager();
+    check_counters("one bank");
+
+    // a notice that finds zero
+    key = random_key();
+    flow = key_flow(2, key);
+    priority_queue.push_back(flow);
+    drain_traffic_manager();
+    if (sb.notice_errors != 1)
+      fail("scoreboard did not count the notice that found zero");
+    check_counters("notice at zero");
+    set_thresholds(0, 32'hFFFFFFFF);
+    send_and_wait(2, key, 100);
+    expect_decision(flow, 1, "entry after a notice at zero");
+
+    // demotion only after the priority packets drain
+    set_thresholds(2, 32'hFFFFFFFF);
+    key = random_key();
+    flow = key_flow(1, key);
+    traffic_manager_on = 0;
+    for (int i = 0; i < 6; i++)
+      push_descriptor(1, key, 100);
+    wait_lanes_empty();
+    repeat (NOTICE_WINDOW)
+      @(posedge clk);
+    send_and_wait(1, key, 100);
+    expect_decision(flow, 0, "heavy flow with packets outstanding");
+    drain_traffic_manager();
+    send_and_wait(1, key, 100);
+    expect_decision(flow, 1, "heavy flow after its packets drained");
+
+    // notices for other rows of a macro that its lane reads every cycle (SR1, SR2)
+    set_thresholds(1000, 32'hFFFFFFFF);
+    mask = '0;
+    mask[73:66] = 8'hFF;
+    target = '0;
+    target[73:66] = 8'd25;
+    starved = key_like(mask, target);
+    flow = key_flow(0, starved);
+    traffic_manager_on = 0;
+    send_and_wait(0, starved, 100);
+    set_thresholds(0, 32'hFFFFFFFF);
+    foreach (rotation[i]) begin
+      target[73:66] = 8'(i);
+      rotation[i] = key_like(mask, target);
+    end
+    for (int i = 0; i < 400; i++)
+      push_descriptor(0, rotation[i % 8], 100);
+    repeat (40)
+      @(posedge clk);
+    traffic_manager_on = 1;
+    notice_rate = 1;
+    while (priority_queue.size() > 0 || notice_holding != 0)
+      @(posedge clk);
+    notice_edge = last_notice_edge;
+    while (lane_queue[0].size() > 0) begin
+      @(posedge clk);
+      if (desc_ready[0] !== 1'b1)
+        low_edges.push_back(edge_number);
+    end
+    notice_rate = 2;
+    if (low_edges.size() != 1)
+      fail($sformatf("desc_ready[0] fell %0d times while a notice starved, expected once", low_edges.size()));
+    else if (low_edges[0] - notice_edge < 128 || low_edges[0] - notice_edge > 160)
+      fail($sformatf("desc_ready[0] fell %0d cycles after the starved notice", low_edges[0] - notice_edge));
+    else
+      $display("starved notice: desc_ready[0] held low %0d cycles after it was accepted",
+               low_edges[0] - notice_edge);
+    wait_lanes_empty();
+    drain_traffic_manager();
+    send_and_wait(0, starved, 100);
+    expect_decision(flow, 1, "entry after the starved notice");
+
+    // a forced scrub in a queue that never has a free slot (SR3)
+    set_thresholds(1024, 1048576);
+    base = random_key();
+    avoid.delete();
+    foreach (rotation[i]) begin
+      rotation[i] = key_in_banks(base, avoid);
+      avoid.push_back(rotation[i]);
+    end
+    drops_before = sb.stat_drops;
+    for (int i = 0; i < 1400; i++)
+      push_descriptor(0, rotation[i % 8], 100);
+    wait_lanes_empty();
+    if (sb.stat_drops == drops_before)
+      fail("forced scrubs caused no drop in a queue without free slots");
+    else
+      $display("forced scrubs: %0d drops in 1400 cycles", sb.stat_drops - drops_before);
+    drain_traffic_manager();
+  endtask
+
+  // a line is held until every lane and port in it has been accepted
+  function automatic void load_trace_line();
+    if (lane_holding == 0 && notice_holding == 0 && trace_valid.size() > 0) begin
+      bit [3:0] valid;
+      bit [511:0] data;
+      bit [1:0] deq;
+      bit [23:0] flows;
+      valid = trace_valid.pop_front();
+      data = trace_data.pop_front();
+      deq = trace_deq_valid.pop_front();
+      flows = trace_deq_flow.pop_front();
+      for (int k = 0; k < LANES; k++) begin
+        lane_holding[k] = valid[k];
+        lane_word[k] = data[128*k +: 128];
+      end
+      for (int j = 0; j < 2; j++) begin
+        notice_holding[j] = deq[j];
+        notice_word[j] = flows[12*j +: 12];
+      end
+    end
+  endfunction
+
+  always @(posedge clk)
+    if (trace_mode)
+      for (int k = 0; k < LANES; k++)
+        if (steer_valid[k] === 1'b1) begin
+          bit [39:0] seen;
+          seen = {4'(k), 12'(steer_flow[12*k +: 12]), 12'(steer_tag[10*k +: 10]), 4'(steer_bulk[k])};
+          model_outputs++;
+          if (expected_output.size() == 0) begin
+            model_mismatches++;
+            fail($sformatf("edge %0d: output %h beyond the model's trace", edge_number, seen));
+          end else if (expected_output[0] != seen) begin
+            model_mismatches++;
+            if (model_mismatches <= 20)
+              fail($sformatf("edge %0d: output %h, model expects %h", edge_number, seen, expected_output[0]));
+            void'(expected_output.pop_front());
+          end else begin
+            void'(expected_output.pop_front());
+          end
+        end
+
+  task automatic run_model();
+    int stimulus;
+    int expect_file;
+    string line;
+    bit [3:0] valid;
+    bit [511:0] data;
+    bit [3:0] deq;
+    bit [23:0] flows;
+    int lane;
+    int flow;
+    int tag;
+    int bulk;
+    bit [31:0] final_values [5];
+    bit [31:0] value;
+    bit have_final;
+    int lines;
+    string folder;
+    cycle_limit = 20000;
+    if (!$value$plusargs("cases=%s", folder))
+      folder = "tests/cases";
+    stimulus = $fopen({folder, "/model_stimulus.hex"}, "r");
+    expect_file = $fopen({folder, "/model_expect.hex"}, "r");
+    if (stimulus == 0 || expect_file == 0) begin
+      fail($sformatf("the model's trace is missing from %s", folder));
+      return;
+    end
+    lines = 0;
+    while ($fgets(line, stimulus) > 0) begin
+      if ($sscanf(line, "%h %h %h %h", valid, data, deq, flows) != 4) begin
+        fail($sformatf("model_stimulus.hex line %0d unreadable", lines + 1));
+        return;
+      end
+      trace_valid.push_back(valid);
+      trace_data.push_back(data);
+      trace_deq_valid.push_back(deq[1:0]);
+      trace_deq_flow.push_back(flows);
+      lines++;
+    end
+    have_final = 0;
+    while ($fgets(line, expect_file) > 0) begin
+      if (line.len() > 0 && line[0] == "d") begin
+        if ($sscanf(line, "d %h %h %h %h %h", final_values[0], final_values[1], final_values[2],
+                    final_values[3], final_values[4]) != 5)
+          fail("model_expect.hex: unreadable counter line");
+        have_final = 1;
+      end else if ($sscanf(line, "%h %h %h %h", lane, flow, tag, bulk) == 4) begin
+        expected_output.push_back({4'(lane), 12'(flow), 12'(tag), 4'(bulk)});
+      end else begin
+        fail($sformatf("model_expect.hex: unreadable line %s", line));
+      end
+    end
+    $fclose(stimulus);
+    $fclose(expect_file);
+    if (lines == 0 || !have_final) begin
+      fail("the model's trace is empty or has no counter line");
+      return;
+    end
+    $display("model trace: %0d cycles, %0d decisions", lines, expected_output.size());
+    set_thresholds(64, 65536);
+    set_epoch_length(4096, 0);
+    traffic_manager_on = 0;
+    trace_mode = 1;
+    while (trace_valid.size() > 0 || lane_holding != 0 || notice_holding != 0)
+      @(posedge clk);
+    repeat (LATENCY + 4)
+      @(posedge clk);
+    trace_mode = 0;
+    if (expected_output.size() != 0)
+      fail($sformatf("%0d decisions of the model's trace never came", expected_output.size()));
+    for (int p = 0; p < STAGES; p++) begin
+      read_register(REG_DROP_COUNT0 + 12'(4 * p), value);
+      if (value != final_values[p])
+        fail($sformatf("DROP_COUNT%0d reads %0d, model expects %0d", p, value, final_values[p]));
+    end
+    read_register(REG_NOTICE_ERRORS, value);
+    if (value != final_values[4])
+      fail($sformatf("NOTICE_ERRORS reads %0d, model expects %0d", value, final_values[4]));
+    for (int p = 0; p < STAGES; p++)
+      if (sb.drops[p] != longint'(final_values[p]))
+        fail($sformatf("scoreboard drops of partition %0d: %0d, model %0d", p, sb.drops[p], final_values[p]));
+    $display("model trace: %0d decisions compared, %0d differ", model_outputs, model_mismatches);
+  endtask
+
+  initial begin
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "workload";
+    if (!$value$plusargs("seed=%d", seed))
+      seed = 1;
+    void'($urandom(seed));
+    init_hashes();
+    sb = new("scoreboard");
+    sb.verbose = $test$plusargs("verbose");
+    for (int k = 0; k < LANES; k++)
+      sequence_tag[k] = 0;
+    $display("test %s, seed %0d, clk %0d+%0d ps", test_name, seed, clk_high_ps, clk_low_ps);
+    start_up();
+    case (test_name)
+      "workload": run_workload();
+      "latency": run_latency();
+      "elephant": run_elephant();
+      "aging": run_aging();
+      "resets": run_resets();
+      "registers": run_registers();
+      "bist": run_bist();
+      "directed": run_directed();
+      "model": run_model();
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+    finish_run();
+  end
+endmodule
