@@ -236,8 +236,11 @@ response uses the new threshold. One in flight at that moment uses either value.
 
 A flow clear holds both ready outputs low and sets ``STATUS[2]``. It waits 32 cycles, so that decisions already
 accepted finish, and then writes zeros over the flow-state table in 128 cycles, after which ``STATUS[2]`` falls.
-``STATUS[0]`` stays set throughout. The traffic manager must have drained its priority queue first, because the
-outstanding counts are lost. Notices that issue during the 32 cycles are applied and may be counted as notice
+``STATUS[0]`` stays set throughout. The traffic manager must stop presenting descriptors at least 15 cycles
+before the clear is written, and must then drain its priority queue, because the outstanding counts are lost. A
+decision still in flight when the clear is written queues a packet whose notice finds count 0 after the sweep. A
+flow whose entry was bulk returns to priority after the clear, so the traffic manager must also drain its bulk
+queue first, or accept that the flow's next packets can overtake its own bulk packets. Notices that issue during the 32 cycles are applied and may be counted as notice
 errors, and notices still buffered when the sweep starts are discarded.
 
 TAP
@@ -305,7 +308,11 @@ high, is decided on the empty tables. ``STATUS[0]`` shows the end of the sweep.
 
 The traffic manager must flush its priority queue and discard all notices not yet accepted when it asserts
 ``rst_n``, because the outstanding counts are cleared. A notice sent after the reset for a packet queued before
-it would be counted as a notice error.
+it would be counted as a notice error. Every entry is priority after the reset, so a flow that was in bulk can
+overtake its own bulk packets unless the bulk queue is flushed too.
+
+A flow that has returned to priority after an idle epoch can overtake its own bulk packets if they are still
+queued, so the traffic manager must send every bulk packet within one epoch of its decision.
 
 The enqueue bus is not touched by the core reset. Its valid flops have no reset and are always clocked, so words
 keep passing two edges apart through the whole reset. After power-up ``enq_out_valid`` is unknown until two
