@@ -302,15 +302,20 @@ module efd_top (
   wire [4*PART_BANKS-1:0] part_bist_fail;
 
   genvar part;
+  wire [15:0] part_upd_valid;
+  wire [255:0] part_upd_hash;
+  wire [223:0] part_upd_len;
+  wire [31:0] part_upd_epoch;
+  wire [15:0] part_res_valid;
+  wire [15:0] part_res_drop;
+  wire [15:0] part_scan_out;
+
   generate
-    for (part = 0; part < 4; part = part + 1) begin : g_part
+    for (part = 0; part < 4; part = part + 1) begin : g_upd
       reg [3:0] upd_valid;
       wire [63:0] upd_hash;
       wire [55:0] upd_len;
       reg [7:0] upd_epoch;
-      wire [3:0] res_valid;
-      wire [3:0] res_drop;
-      wire [3:0] part_scan_out;
 
       always @(posedge clk) begin
         if (!core_reset_n) begin
@@ -342,35 +347,126 @@ module efd_top (
         assign upd_len[14*lane +: 14] = length;
       end
 
-      efd_part u_part (
-        .clk(clk),
-        .rst_n(core_reset_n),
-        .upd_valid(upd_valid),
-        .upd_hash(upd_hash),
-        .upd_len(upd_len),
-        .upd_epoch(upd_epoch),
-        .res_valid(res_valid),
-        .res_over(res_over[8*part +: 8]),
-        .res_drop(res_drop),
-        .cfg_pkt_threshold(pkt_threshold),
-        .cfg_byte_threshold(byte_threshold),
-        .drop_count(drop_count[32*part +: 32]),
-        .drop_clear(drop_clear),
-        .init_done(part_init_done[part]),
-        .mbist_run(bist_run),
-        .mbist_done(part_bist_done[part]),
-        .mbist_fail(part_bist_fail[PART_BANKS*part +: PART_BANKS]),
-        .test_mode(test_mode),
-        .scan_en(scan_en),
-        .scan_in(4'd0),
-        .scan_out(part_scan_out),
-        .enq_in_valid(enq_in_valid[part]),
-        .enq_in_data(enq_in_data[512*part +: 512]),
-        .enq_out_valid(enq_out_valid[part]),
-        .enq_out_data(enq_out_data[512*part +: 512])
-      );
+      assign part_upd_valid[4*part +: 4] = upd_valid;
+      assign part_upd_hash[64*part +: 64] = upd_hash;
+      assign part_upd_len[56*part +: 56] = upd_len;
+      assign part_upd_epoch[8*part +: 8] = upd_epoch;
     end
   endgenerate
+
+  // partitions, one stage each
+  efd_part u_part0 (
+    .clk(clk),
+    .rst_n(core_reset_n),
+    .upd_valid(part_upd_valid[3:0]),
+    .upd_hash(part_upd_hash[63:0]),
+    .upd_len(part_upd_len[55:0]),
+    .upd_epoch(part_upd_epoch[7:0]),
+    .res_valid(part_res_valid[3:0]),
+    .res_over(res_over[7:0]),
+    .res_drop(part_res_drop[3:0]),
+    .cfg_pkt_threshold(pkt_threshold),
+    .cfg_byte_threshold(byte_threshold),
+    .drop_count(drop_count[31:0]),
+    .drop_clear(drop_clear),
+    .init_done(part_init_done[0]),
+    .mbist_run(bist_run),
+    .mbist_done(part_bist_done[0]),
+    .mbist_fail(part_bist_fail[PART_BANKS*0 +: PART_BANKS]),
+    .test_mode(test_mode),
+    .scan_en(scan_en),
+    .scan_in(4'd0),
+    .scan_out(part_scan_out[3:0]),
+    .enq_in_valid(enq_in_valid[0]),
+    .enq_in_data(enq_in_data[511:0]),
+    .enq_out_valid(enq_out_valid[0]),
+    .enq_out_data(enq_out_data[511:0])
+  );
+
+  efd_part u_part1 (
+    .clk(clk),
+    .rst_n(core_reset_n),
+    .upd_valid(part_upd_valid[7:4]),
+    .upd_hash(part_upd_hash[127:64]),
+    .upd_len(part_upd_len[111:56]),
+    .upd_epoch(part_upd_epoch[15:8]),
+    .res_valid(part_res_valid[7:4]),
+    .res_over(res_over[15:8]),
+    .res_drop(part_res_drop[7:4]),
+    .cfg_pkt_threshold(pkt_threshold),
+    .cfg_byte_threshold(byte_threshold),
+    .drop_count(drop_count[63:32]),
+    .drop_clear(drop_clear),
+    .init_done(part_init_done[1]),
+    .mbist_run(bist_run),
+    .mbist_done(part_bist_done[1]),
+    .mbist_fail(part_bist_fail[PART_BANKS*1 +: PART_BANKS]),
+    .test_mode(test_mode),
+    .scan_en(scan_en),
+    .scan_in(4'd0),
+    .scan_out(part_scan_out[7:4]),
+    .enq_in_valid(enq_in_valid[1]),
+    .enq_in_data(enq_in_data[1023:512]),
+    .enq_out_valid(enq_out_valid[1]),
+    .enq_out_data(enq_out_data[1023:512])
+  );
+
+  efd_part u_part2 (
+    .clk(clk),
+    .rst_n(core_reset_n),
+    .upd_valid(part_upd_valid[11:8]),
+    .upd_hash(part_upd_hash[191:128]),
+    .upd_len(part_upd_len[167:112]),
+    .upd_epoch(part_upd_epoch[23:16]),
+    .res_valid(part_res_valid[11:8]),
+    .res_over(res_over[23:16]),
+    .res_drop(part_res_drop[11:8]),
+    .cfg_pkt_threshold(pkt_threshold),
+    .cfg_byte_threshold(byte_threshold),
+    .drop_count(drop_count[95:64]),
+    .drop_clear(drop_clear),
+    .init_done(part_init_done[2]),
+    .mbist_run(bist_run),
+    .mbist_done(part_bist_done[2]),
+    .mbist_fail(part_bist_fail[PART_BANKS*2 +: PART_BANKS]),
+    .test_mode(test_mode),
+    .scan_en(scan_en),
+    .scan_in(4'd0),
+    .scan_out(part_scan_out[11:8]),
+    .enq_in_valid(enq_in_valid[2]),
+    .enq_in_data(enq_in_data[1535:1024]),
+    .enq_out_valid(enq_out_valid[2]),
+    .enq_out_data(enq_out_data[1535:1024])
+  );
+
+  efd_part u_part3 (
+    .clk(clk),
+    .rst_n(core_reset_n),
+    .upd_valid(part_upd_valid[15:12]),
+    .upd_hash(part_upd_hash[255:192]),
+    .upd_len(part_upd_len[223:168]),
+    .upd_epoch(part_upd_epoch[31:24]),
+    .res_valid(part_res_valid[15:12]),
+    .res_over(res_over[31:24]),
+    .res_drop(part_res_drop[15:12]),
+    .cfg_pkt_threshold(pkt_threshold),
+    .cfg_byte_threshold(byte_threshold),
+    .drop_count(drop_count[127:96]),
+    .drop_clear(drop_clear),
+    .init_done(part_init_done[3]),
+    .mbist_run(bist_run),
+    .mbist_done(part_bist_done[3]),
+    .mbist_fail(part_bist_fail[PART_BANKS*3 +: PART_BANKS]),
+    .test_mode(test_mode),
+    .scan_en(scan_en),
+    .scan_in(4'd0),
+    .scan_out(part_scan_out[15:12]),
+    .enq_in_valid(enq_in_valid[3]),
+    .enq_in_data(enq_in_data[2047:1536]),
+    .enq_out_valid(enq_out_valid[3]),
+    .enq_out_data(enq_out_data[2047:1536])
+  );
+
 
   // edges 2 to 13: flow index, sequence tag and epoch towards the flow-state table
   reg [3:0] line_valid [2:13];
