@@ -299,8 +299,8 @@ Core reset
 ``awready``, ``wready`` and ``arready`` low as well, because the registers are behind them. It clears the
 pipelines, the request queues, the notice buffer, the epoch counter, the counters and the configuration to its
 reset values. Descriptors and notices accepted before the reset are dropped, and ``steer_valid`` stays low until
-the decision of the first descriptor accepted after it. An AXI transfer accepted before the reset still gets its
-response, but a write may be lost and read data may be the old or the reset value.
+the decision of the first descriptor accepted after it. The AXI channel logic is reset with it, since its synchronizer is cleared by
+either reset, so an AXI transfer in progress is abandoned without a response.
 
 After ``rst_n`` is released the tables are swept in parallel over 128 cycles. ``desc_ready`` and ``deq_ready``
 rise within 200 cycles of the release, and the first descriptor, in the first cycle in which ``desc_ready`` is
@@ -324,8 +324,8 @@ AXI reset
 ``s_axi_aresetn`` low resets the AXI channel logic alone. The AXI ready outputs, ``bvalid`` and ``rvalid`` fall in the
 cycle in which it is asserted, and all stay low while it is asserted. A
 transfer in progress is abandoned without a response. Whether a write whose address and data had both been
-accepted takes effect is free. The configuration, counters and all traffic are kept. The AXI ready outputs are
-low while the synchronizer output of either ``s_axi_aresetn`` or ``rst_n`` is low. They rise within four
+accepted takes effect is free. The configuration, counters and all traffic are kept. The AXI channel's reset synchronizer is cleared by
+either ``s_axi_aresetn`` or ``rst_n``, so the AXI ready outputs are low while either reset is asserted. They rise within four
 ``axi_clk`` cycles of the later release, and a transfer presented in the first cycle after that completes
 normally.
 

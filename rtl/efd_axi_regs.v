@@ -93,8 +93,8 @@ module efd_axi_regs (
 
   // valid outputs fall as soon as the AXI reset is asserted, not at the next edge
   assign s_axi_bvalid = axi_rst_n & bvalid_q;
-  assign s_axi_awready = axi_rst_n & rst_n & awready_q;
-  assign s_axi_wready = axi_rst_n & rst_n & wready_q;
+  assign s_axi_awready = axi_rst_n & awready_q;
+  assign s_axi_wready = axi_rst_n & wready_q;
 
   wire aw_fire = s_axi_awvalid & s_axi_awready;
   wire w_fire = s_axi_wvalid & s_axi_wready;
@@ -200,7 +200,7 @@ module efd_axi_regs (
   reg [31:0] read_value;
 
   assign s_axi_rvalid = axi_rst_n & rvalid_q;
-  assign s_axi_arready = axi_rst_n & rst_n & arready_q;
+  assign s_axi_arready = axi_rst_n & arready_q;
 
   wire ar_fire = s_axi_arvalid & s_axi_arready;
   wire rvalid_next = ar_fire | (rvalid_q & ~s_axi_rready);

@@ -113,9 +113,12 @@ module efd_top (
     .reset_n_out(core_reset_n)
   );
 
+  // the channel logic also resets with the core, because the registers behind the port are then in reset
+  wire axi_port_reset_n = s_axi_aresetn & rst_n;
+
   efd_reset_sync u_reset_sync_axi (
     .clk(axi_clk),
-    .reset_n_in(s_axi_aresetn),
+    .reset_n_in(axi_port_reset_n),
     .test_mode(test_mode),
     .reset_n_out(axi_reset_n)
   );
@@ -302,6 +305,7 @@ module efd_top (
   wire [4*PART_BANKS-1:0] part_bist_fail;
 
   genvar part;
+  wire [3:0] part_reset_n;
   wire [15:0] part_upd_valid;
   wire [255:0] part_upd_hash;
   wire [223:0] part_upd_len;
@@ -312,6 +316,7 @@ module efd_top (
 
   generate
     for (part = 0; part < 4; part = part + 1) begin : g_upd
+      reg reset_n;
       reg [3:0] upd_valid;
       wire [63:0] upd_hash;
       wire [55:0] upd_len;
@@ -324,6 +329,11 @@ module efd_top (
           upd_valid <= hash_valid;
         end
         upd_epoch <= hash_epoch;
+      end
+
+      // a registered copy of the core reset beside each partition; its reset is synchronous inside
+      always @(posedge clk) begin
+        reset_n <= core_reset_n;
       end
 
       for (lane = 0; lane < 4; lane = lane + 1) begin : g_lane
@@ -347,6 +357,7 @@ module efd_top (
         assign upd_len[14*lane +: 14] = length;
       end
 
+      assign part_reset_n[part] = reset_n;
       assign part_upd_valid[4*part +: 4] = upd_valid;
       assign part_upd_hash[64*part +: 64] = upd_hash;
       assign part_upd_len[56*part +: 56] = upd_len;
@@ -357,7 +368,7 @@ module efd_top (
   // partitions, one stage each
   efd_part u_part0 (
     .clk(clk),
-    .rst_n(core_reset_n),
+    .rst_n(part_reset_n[0]),
     .upd_valid(part_upd_valid[3:0]),
     .upd_hash(part_upd_hash[63:0]),
     .upd_len(part_upd_len[55:0]),
@@ -385,7 +396,7 @@ module efd_top (
 
   efd_part u_part1 (
     .clk(clk),
-    .rst_n(core_reset_n),
+    .rst_n(part_reset_n[1]),
     .upd_valid(part_upd_valid[7:4]),
     .upd_hash(part_upd_hash[127:64]),
     .upd_len(part_upd_len[111:56]),
@@ -413,7 +424,7 @@ module efd_top (
 
   efd_part u_part2 (
     .clk(clk),
-    .rst_n(core_reset_n),
+    .rst_n(part_reset_n[2]),
     .upd_valid(part_upd_valid[11:8]),
     .upd_hash(part_upd_hash[191:128]),
     .upd_len(part_upd_len[167:112]),
@@ -441,7 +452,7 @@ module efd_top (
 
   efd_part u_part3 (
     .clk(clk),
-    .rst_n(core_reset_n),
+    .rst_n(part_reset_n[3]),
     .upd_valid(part_upd_valid[15:12]),
     .upd_hash(part_upd_hash[255:192]),
     .upd_len(part_upd_len[223:168]),
