@@ -7,7 +7,7 @@ foreach library $::env(SYNTH_LIBS) {
 read_lef $::env(SYNTH_LEFS)
 
 # every flop must have a scan twin, so only DFFHQN maps; scan flops, latches and gates come later by hand
-set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7* DFFLQ*_ASAP7* DFFASRHQN*_ASAP7* SDF*_ASAP7* DHL*_ASAP7* DLL*_ASAP7* ICGx2*_ASAP7* ICGx3*_ASAP7* ICGx4*_ASAP7* ICGx5*_ASAP7* ICGx6*_ASAP7* ICGx8*_ASAP7*}
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7* DFFLQ*_ASAP7* SDF*_ASAP7* DHL*_ASAP7* DLL*_ASAP7* ICGx2*_ASAP7* ICGx3*_ASAP7* ICGx4*_ASAP7* ICGx5*_ASAP7* ICGx6*_ASAP7* ICGx8*_ASAP7*}
 
 # registers as written
 set_register_policy keep
