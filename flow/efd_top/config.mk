@@ -1,0 +1,74 @@
+EFD_TOP_FLOW := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+EFD_SCRIPTS := $(abspath $(EFD_TOP_FLOW)/../scripts)
+PART_VIEWS ?= $(abspath $(EFD_TOP_FLOW)/../../build/efd_part/views)
+
+export DESIGN_NAME = efd_top
+export PLATFORM = asap7
+
+# libraries: slow and fast corners, three threshold voltages, the flow-state macro and the partition
+export ASAP7_USE_VT = LVT RVT SLVT
+export CORNER = WC
+export CORNERS = slow fast
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef $(PART_VIEWS)/efd_part.lef
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib $(PART_VIEWS)/efd_part_slow.lib
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib $(PART_VIEWS)/efd_part_slow.lib
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib $(PART_VIEWS)/efd_part_fast.lib
+export GDS_ALLOW_EMPTY = fake.*
+
+# no scan twin, no use: the platform's list is replaced, so the override is needed
+override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7* DFFLQ*_ASAP7* DFFASRHQN*_ASAP7* DHL*_ASAP7* DLL*_ASAP7*
+
+# floorplan: two columns of partitions on either side of the spine, mirrored on the left
+# The die follows the partition's outline: across, two partitions, the spine and an edge for the track search;
+# up, two partitions, the port strips at the die edges and the channel, plus a row for snapping. The channel is
+# at most PARTITION_CHANNEL, less what puts the upper row on the grid of rows and M4 tracks.
+export SPINE_WIDTH = 100.0
+export PORT_STRIP = 6.48
+export PARTITION_CHANNEL = 12.0
+PART_OUTLINE := $(shell awk '$$1 == "SIZE" {print $$2, $$4; exit}' $(PART_VIEWS)/efd_part.lef 2>/dev/null)
+DIE_SIZE := $(shell echo $(PART_OUTLINE) $(SPINE_WIDTH) $(PORT_STRIP) $(PARTITION_CHANNEL) | awk '{ \
+  width = 2 * ($$1 + 0.54) + $$3; height = 2 * ($$2 + $$4) + $$5 + 0.27; \
+  printf "%.3f %.3f", 0.054 * int(width / 0.054 + 0.999), 0.27 * int(height / 0.27 + 0.999) }')
+export DIE_AREA = 0 0 $(DIE_SIZE)
+export CORE_AREA = 0 0 $(DIE_SIZE)
+
+# the pins follow the partitions' own, so the macro script places them as well
+export MACRO_PLACEMENT_TCL = $(EFD_TOP_FLOW)/floorplan.tcl
+export MACRO_ROWS_HALO_X = 0.54
+export MACRO_ROWS_HALO_Y = 0.54
+# the macro placer would put soft blockages over the port strips beside the partitions
+export MACRO_PLACE_HALO = 0 0
+export MACRO_PIN_STRIP = 2.0
+
+# flow-state macros: two rows of two facing pairs, bottom row this far above the die edge
+export TABLE_BOTTOM = 19.44
+
+# scan swap of the top's own flops; the tap, the reset synchronizers and the first stage of each
+# synchronizer stay plain flops, and the bist status synchronizer runs on tck
+export POST_FLOORPLAN_TCL = $(EFD_SCRIPTS)/scan_swap.tcl
+export SCAN_EXCLUDE = u_tap.* u_sync_bist_status.* u_reset_sync_core.* u_reset_sync_axi.* u_sync_test_mode.meta* u_sync_bist_run.meta*
+
+# power grid: width, spacing, pitch and offset of the strap pairs
+export PDN_TCL = $(EFD_TOP_FLOW)/pdn.tcl
+export PDN_M3_STRAPS = 0.162 0.072 2.7 0.3
+export PDN_MACRO_M5_STRAPS = 0.12 0.072 2.7 1.0
+export PDN_M6_STRAPS = 0.288 0.096 2.7 0.513
+export PDN_M7_STRAPS = 0.544 0.192 5.4 2.0
+export PDN_M8_STRAPS = 2.0 1.0 6.0 1.0
+export PDN_M9_STRAPS = 2.0 1.0 6.0 1.0
+
+# routing: signals up to M7, M8 and M9 carry power only
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+
+# placement: the update registers in a band at the centre, chains stitched after global placement
+export PLACE_DENSITY = 0.55
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export UPDATE_BAND_DENSITY = 0.5
+export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(EFD_TOP_FLOW)/regions.tcl
+export POST_GLOBAL_PLACE_TCL = $(EFD_TOP_FLOW)/scan_stitch.tcl
+
+# enqueue bits over a partition stay on M7, for the repairs as for the router
+export PRE_GLOBAL_PLACE_TCL = $(EFD_TOP_FLOW)/enqueue_routing.tcl
+export PRE_RESIZE_TCL = $(EFD_TOP_FLOW)/enqueue_routing.tcl
