@@ -1,0 +1,73 @@
+include = ["signoff/efd_top.limits.toml", "signoff/efd_top_bumps.toml"]
+design = "design.json"
+
+[files]
+synth = "build/efd_top/synth.v"
+def = "build/efd_top/final.def"
+gds = "build/efd_top/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["sdc/efd_top.sdc"]
+
+[[mode]]
+name = "mbist"
+sdc = ["sdc/efd_top.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["sdc/efd_top.sdc"]
+
+[[mode]]
+name = "capture"
+sdc = ["sdc/efd_top.sdc"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["sim/fakeregfile_128x64.v"]
+
+[[macro]]
+name = "efd_part"
+lef = "build/efd_part/views/efd_part.lef"
+gds = "build/efd_part/final.gds"
+lib = { slow = "build/efd_part/views/efd_part_slow.lib", typical = "build/efd_part/views/efd_part_typical.lib", fast = "build/efd_part/views/efd_part_fast.lib" }
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops, chains and lockup latches are added after placement; scan_en is 0 in functional mode"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches where a chain changes clock or crosses a partition edge"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "s_axi_aresetn"]
+modes = ["func", "mbist"]
+reason = "each functional reset is released through a two-flop reset synchronizer in its own domain"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "s_axi_aresetn"]
+modes = ["shift", "capture"]
+reason = "test mode bypasses the reset synchronizers, and the tester changes the resets only between patterns"
+
+[[crossing]]
+scheme = "other"
+from = ["trst_n"]
+reason = "the TAP clears directly from trst_n as IEEE 1149.1 requires, and tms holds it in test-logic-reset while trst_n is released"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_tap.test_mode*", "u_tap.bist_run*"]
+to = ["u_sync_test_mode.meta*", "u_sync_bist_run.meta*"]
+reason = "test mode and the BIST run bit reach clk through two-flop synchronizers"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["*"]
+to = ["u_sync_bist_status.meta*"]
+reason = "the BIST done, fail and cycle count bits reach tck through two-flop synchronizers and are static when the TAP captures them"
