@@ -1,0 +1,15 @@
+Runs
+====
+
+Each run that decided something has a record in this folder. Figures are at the slow corner (SS, 0.63 V, 100 C)
+with 5% derates and 25 ps of uncertainty, hold at the fast corner, unless a record says otherwise.
+
+=====================  =========  ==========  ===========  =========  ========  =====  =============  ==========
+Run                    Stage      WNS (ps)    TNS (ps)     Hold (ps)  Overflow  DRC    Area (um2)     Record
+=====================  =========  ==========  ===========  =========  ========  =====  =============  ==========
+partition, 8 banks     placement  -92         -2,865       -8.1       not run   -      6,617 (synth)  part_place
+partition, 6 banks     placement  +1.1        0            +2.6       not run   -      5,134 (synth)  part_place
+top                    placement  -24.8       -63.3        +2.4       not run   -      6,494 cells    top_place
+=====================  =========  ==========  ===========  =========  ========  =====  =============  ==========
+
+Trial synthesis at 6, 8 and 12 banks, which set the bank count, is recorded in trial_synthesis.
