@@ -362,6 +362,12 @@ Core at 53%                                        5,932 / 0.53 = 11,192 um2
 Outline, 2:1                                       about 150 x 75 um
 =================================================  ==========================
 
+The flow sizes the outline from the synthesized netlist rather than from these estimates: 3,483 um2 of cells,
+393 um2 for the scan flops' extra area, 175 um2 of hold buffers (five for each macro input) and about 65 um2 of
+taps, all grown by 8%, give 4,447 um2, and with 1,685 um2 of macros the core is 6,132 / 0.53 = 11,570 um2. On
+the placement grid that is a die of 158.76 x 79.38 um with the core 2.16 um inside it, 52.9% planned. After
+placement the utilization is 50.4% (runs, "Partition placement").
+
 The six macros (1R1W, pins on their west side on M4, obstructions on M1 to M4) form one row across the middle
 in three facing pairs, with each pair's bank logic between them. Rows narrower than 14 um beside a macro get no
 tap cells. A gap beside a macro is therefore 14 um or more, or closed. The macros take 33.6 um of the 75 um
@@ -388,9 +394,9 @@ with 8% growth, and 2,247 um2 of macros, which needs 16,290 um2 at 53%. Over the
 162 um the spine is 101 um wide. The flow-state macros fit in two rows of two facing pairs, 47 um wide and 67 um
 high, at the spine's south end.
 
-The north and south die edges each get a 5 um strip for port buffers. The north edge carries the descriptor
-ports and the four enqueue inputs, 2,572 ports over 401 um, one every 0.16 um against 4,177 places at every
-second M5 track. The south edge carries the steering, notice, enqueue output, AXI, TAP and scan ports. Each
+The north and south die edges each get a strip for port buffers. The spine's north edge carries the descriptor,
+AXI, TAP and clock ports, and its south edge the steering, notice and scan ports. The enqueue inputs enter on the
+north die edge above each column's partitions and the outputs leave on the south die edge. Each
 lower partition's enqueue input comes in on M7 over the partition above it, and each upper partition's output
 leaves on M7 over the partition below.
 
@@ -401,6 +407,10 @@ Width, 150 + 101 + 150 um             401 um
 Height, 5 + 75 + 12 + 75 + 5 um       172 um
 Area                                  0.069 mm2
 ====================================  ==========================================
+
+As laid out from the partition's outline, the die is 418.608 x 184.140 um (0.0771 mm2), with a spine of 100.9
+um and a channel of 11.34 um. The flow-state macros stand in two rows of four, each lane's pair facing its own
+logic.
 
 The top routes signals on M1 to M7 and uses M8 and M9 for power only. M7 straps over the partitions join their
 M6 supply pins.
