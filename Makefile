@@ -5,12 +5,15 @@ SIGNOFF_OUT := build/signoff
 
 include tools/flow.mk
 include flow/efd_part.mk
+include flow/efd_top.mk
 include tools/equiv.mk
+include tools/sim.mk
+include tests/checks.mk
 
 .PHONY: ci lock front front-part front-top early early-part early-top check equivalence model signoff clean
 
 # continuous integration, about twenty minutes
-ci: lock front efd_part-place efd_part-def check equivalence early
+ci: lock front efd_part-place efd_part-def check equivalence early xcheck scan-part
 
 lock:
 	$(SIGNOFF) lock
