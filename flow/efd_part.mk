@@ -18,7 +18,8 @@ PART_RTL := $(addprefix $(PROJECT_ROOT)/rtl/,efd_part.v efd_bank.v efd_release.v
 
 .DELETE_ON_ERROR:
 
-.PHONY: efd_part-synth efd_part-floorplan efd_part-place efd_part-def efd_part-report efd_part-image efd_part-check FORCE
+.PHONY: efd_part-synth efd_part-floorplan efd_part-place efd_part-cts efd_part-route efd_part-eco efd_part-final \
+  efd_part-clock-report efd_part-views efd_part-final-image efd_part-def efd_part-report efd_part-image efd_part-check FORCE
 
 # a stamp holds the content hash of a stage's inputs and is rewritten only when that changes,
 # so a stage is redone on a change of content, never on a new time alone
@@ -85,6 +86,116 @@ $(PART_RESULTS)/3_place.odb: $(PART_RESULTS)/2_floorplan.odb $(PART_STAMPS)/plac
 
 efd_part-floorplan: $(PART_RESULTS)/2_floorplan.odb
 efd_part-place: $(PART_RESULTS)/3_place.odb
+
+# clock tree and the timing repair behind it
+PART_CTS_INPUTS := $(addprefix $(PROJECT_ROOT)/flow/,efd_part/pre_cts.tcl efd_part/cts.tcl efd_part/constraints.tcl \
+  scripts/macro_clock_detach.tcl scripts/macro_clock_attach.tcl) $(PART_SDC)
+
+$(PART_STAMPS)/cts.sha: FORCE
+	$(call content_stamp,$(PART_CTS_INPUTS),,rm -f $(PART_RESULTS)/4_1_cts.odb;)
+
+$(PART_RESULTS)/4_cts.odb: $(PART_RESULTS)/3_place.odb $(PART_STAMPS)/cts.sha
+	$(PART_ORFS) $@ $(PART_RESULTS)/4_cts.sdc
+
+efd_part-cts: $(PART_RESULTS)/4_cts.odb
+
+# global route with its repair, antennas, detailed route and filler cells
+PART_ROUTE_INPUTS := $(addprefix $(PROJECT_ROOT)/flow/efd_part/,detail_route.tcl detail_route_done.tcl)
+
+$(PART_STAMPS)/route.sha: FORCE
+	$(call content_stamp,$(PART_ROUTE_INPUTS),,rm -f $(PART_RESULTS)/5_2_route.odb;)
+
+$(PART_RESULTS)/5_3_fillcell.odb: $(PART_RESULTS)/4_cts.odb $(PART_STAMPS)/route.sha
+	$(PART_ORFS) $@ $(PART_RESULTS)/5_1_grt.sdc
+
+efd_part-route: $(PART_RESULTS)/5_3_fillcell.odb
+
+# repair of what routing leaves, on the routed database; it writes the database that the final stage reads
+PART_ECO_INPUTS := $(addprefix $(PROJECT_ROOT)/flow/efd_part/,eco.tcl constraints.tcl detail_route.tcl detail_route_done.tcl)
+
+$(PART_STAMPS)/eco.sha: FORCE
+	$(call content_stamp,$(PART_ECO_INPUTS),,rm -f $(PART_RESULTS)/5_route.odb;)
+
+$(PART_RESULTS)/5_route.odb: $(PART_RESULTS)/5_3_fillcell.odb $(PART_STAMPS)/eco.sha
+	rm -f $@
+	$(PART_ORFS) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/efd_part/eco.tcl RUN_LOG_NAME_STEM=5_4_eco > /dev/null
+	@test -f $@ || { tail -20 $(PART_WORK)/logs/asap7/efd_part/base/5_4_eco.log; exit 1; }
+
+efd_part-eco: $(PART_RESULTS)/5_route.odb
+
+# final database, its DEF, parasitics and GDS
+PART_FINAL_INPUTS := $(PROJECT_ROOT)/flow/efd_part/final_report.tcl
+
+$(PART_STAMPS)/final.sha: FORCE
+	$(call content_stamp,$(PART_FINAL_INPUTS),,rm -f $(PART_RESULTS)/6_final.odb;)
+
+$(PART_RESULTS)/6_final.odb: $(PART_RESULTS)/5_route.odb $(PART_STAMPS)/final.sha
+	rm -f $@
+	$(PART_ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report > /dev/null
+	@test -f $@ || { tail -20 $(PART_WORK)/logs/asap7/efd_part/base/6_report.log; exit 1; }
+
+$(PART_RESULTS)/6_final.gds: $(PART_RESULTS)/6_final.odb
+	$(PART_ORFS) do-gds > /dev/null
+
+$(PART_BUILD)/final.def: $(PART_RESULTS)/6_final.odb
+	cp $(PART_RESULTS)/6_final.def $@
+
+$(PART_BUILD)/final.gds: $(PART_RESULTS)/6_final.gds
+	cp $< $@
+
+efd_part-final: $(PART_BUILD)/final.def $(PART_BUILD)/final.gds
+
+# libraries of one corner, every threshold voltage and the macro
+part_corner_libs = $(foreach vt,L R SL,$(addprefix $(ASAP7_DIR)/lib/NLDM/asap7sc7p5t_, \
+  AO_$(vt)VT_$(1)_nldm_211120.lib.gz INVBUF_$(vt)VT_$(1)_nldm_220122.lib.gz OA_$(vt)VT_$(1)_nldm_211120.lib.gz \
+  SEQ_$(vt)VT_$(1)_nldm_220123.lib SIMPLE_$(vt)VT_$(1)_nldm_211120.lib.gz)) \
+  $(ASAP7_DIR)/lib/NLDM/fakeregfile_128x64.lib
+PART_CORNERS := slow typical fast
+PART_LIBS_slow := $(call part_corner_libs,SS)
+PART_LIBS_typical := $(call part_corner_libs,TT)
+PART_LIBS_fast := $(call part_corner_libs,FF)
+
+# skew, insertion delay and clock slew of the routed tree, one session a corner
+$(PART_BUILD)/clock_report.txt: $(PART_RESULTS)/6_final.odb $(PROJECT_ROOT)/flow/scripts/clock_report.tcl $(PART_SDC)
+	rm -f $@
+	$(foreach corner,$(PART_CORNERS), \
+	CLOCK_CORNER=$(corner) CLOCK_LIBS="$(PART_LIBS_$(corner))" CLOCK_DB=$< CLOCK_SPEF=$(PART_RESULTS)/6_final.spef \
+	CLOCK_SDC=$(PART_SDC) CLOCK_REPORT=$@ PLATFORM_DIR=$(ASAP7_DIR) \
+	$(PNR_RUN) $(PROJECT_ROOT)/flow/scripts/clock_report.tcl > $(PART_BUILD)/clock_$(corner).log 2>&1 || \
+	{ tail -20 $(PART_BUILD)/clock_$(corner).log; exit 1; };)
+
+efd_part-clock-report: $(PART_BUILD)/clock_report.txt
+
+# abstract and timing views of the routed partition: one LEF, and a Liberty view for each corner
+# written in a session of its own
+PART_VIEWS ?= $(PART_BUILD)/views
+PART_VIEW_SOURCE ?= $(PART_RESULTS)/6_final.odb
+PART_VIEW_SCRIPT := $(PROJECT_ROOT)/flow/scripts/partition_views.tcl
+
+part_routed_view = @mkdir -p $(PART_VIEWS); \
+  VIEW_DB=$(PART_VIEW_SOURCE) VIEW_SPEF=$(PART_RESULTS)/6_final.spef VIEW_SDC=$(PART_SDC) PLATFORM_DIR=$(ASAP7_DIR) \
+  VIEW_CORNER=$(1) VIEW_LIBS="$(PART_LIBS_$(1))" VIEW_LIB=$(PART_VIEWS)/efd_part_$(1).lib VIEW_LEF=$(2) \
+  $(PNR_RUN) $(PART_VIEW_SCRIPT) > $(PART_VIEWS)/efd_part_$(1).log 2>&1 || \
+  { tail -20 $(PART_VIEWS)/efd_part_$(1).log; exit 1; }
+
+$(PART_VIEWS)/efd_part.lef $(PART_VIEWS)/efd_part_slow.lib &: $(PART_VIEW_SOURCE) $(PART_VIEW_SCRIPT) $(PART_SDC)
+	$(call part_routed_view,slow,$(PART_VIEWS)/efd_part.lef)
+
+$(PART_VIEWS)/efd_part_typical.lib: $(PART_VIEW_SOURCE) $(PART_VIEW_SCRIPT) $(PART_SDC)
+	$(call part_routed_view,typical,)
+
+$(PART_VIEWS)/efd_part_fast.lib: $(PART_VIEW_SOURCE) $(PART_VIEW_SCRIPT) $(PART_SDC)
+	$(call part_routed_view,fast,)
+
+efd_part-views: $(addprefix $(PART_VIEWS)/,efd_part.lef efd_part_slow.lib efd_part_typical.lib efd_part_fast.lib)
+
+# picture of the routed layout
+$(PART_BUILD)/final.png: $(PART_BUILD)/final.def $(PROJECT_ROOT)/flow/scripts/layout_image.tcl
+	LEFS="$(PART_SYNTH_LEFS)" DEF=$< IMAGE=$@ QT_QPA_PLATFORM=offscreen openroad -exit -no_init \
+	  $(PROJECT_ROOT)/flow/scripts/layout_image.tcl > $(PART_BUILD)/final_image.log 2>&1 || \
+	{ tail -20 $(PART_BUILD)/final_image.log; exit 1; }
+
+efd_part-final-image: $(PART_BUILD)/final.png
 
 # views of the placed partition, written in the flow's own session setup
 $(PART_BUILD)/placed.def: $(PART_RESULTS)/3_place.odb $(PROJECT_ROOT)/flow/scripts/write_def.tcl

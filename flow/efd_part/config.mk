@@ -1,4 +1,4 @@
-EFD_PART_FLOW := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+export EFD_PART_FLOW := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
 export EFD_SCRIPTS := $(abspath $(EFD_PART_FLOW)/../scripts)
 
 export DESIGN_NAME = efd_part
@@ -43,6 +43,20 @@ export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL = $(EFD_PART_FLOW)/global_place.tcl
 
-# clock tree: the macros' clock pins hang on the register tree
-export PRE_CTS_TCL = $(EFD_SCRIPTS)/macro_clock_detach.tcl
+# clock tree: the macros' clock pins hang on the register tree, and timing is repaired only
+# once the constraints have been read again against the built tree
+export PRE_CTS_TCL = $(EFD_PART_FLOW)/pre_cts.tcl
 export POST_CTS_TCL = $(EFD_PART_FLOW)/cts.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export EFD_PART_SDC ?= $(abspath $(EFD_PART_FLOW)/../../sdc/efd_part.sdc)
+
+# repair, at the slow corner for setup and at both for hold
+export SETUP_SLACK_MARGIN = 0
+export HOLD_SLACK_MARGIN = 10
+
+# detailed route: M5 beside the macro pins is closed while it runs
+export PRE_DETAIL_ROUTE_TCL = $(EFD_PART_FLOW)/detail_route.tcl
+export POST_DETAIL_ROUTE_TCL = $(EFD_PART_FLOW)/detail_route_done.tcl
+
+# final report, on the extracted wires of each corner
+export POST_FINAL_REPORT_TCL = $(EFD_PART_FLOW)/final_report.tcl

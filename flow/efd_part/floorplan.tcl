@@ -53,32 +53,62 @@ foreach rows [list [expr {$west_gap - $halo}] [expr {$pair_gap - 2 * $halo}]] {
 set middle [expr {($core_bottom + $core_top - $macro_height) / 2}]
 set macro_bottom [expr {$core_bottom + round(($middle - $core_bottom) / $row_step) * $row_step}]
 
-# each pair faces its bank logic: the west macro is mirrored so its pins face east
+# the signal pins are 24 nm squares on the macro edge, 24 nm from the ends of the macro's M4 supply
+# rails; an M5 track across a pin invites a via there whose enclosure breaks spacing to those rails,
+# so each pin column is kept between two M5 tracks and is reached on M4 from outside
+set tech [[ord::get_db] getTech]
+set m5_tracks [lmap x [[$block findTrackGrid [$tech findLayer M5]] getGridX] {expr {double($x) / $dbu}}]
+set pin_depth 0.024
+proc between_tracks {low high tracks} {
+  foreach track $tracks {
+    if {$track > $low - 1e-6 && $track < $high + 1e-6} {
+      return 0
+    }
+  }
+  return 1
+}
+
+# each pair faces its bank logic: the west macro is mirrored so its pins face east; each macro
+# moves into its own channel, the west one east and the east one west, until its pins lie between tracks
 set strip $::env(MACRO_PIN_STRIP)
-set x [snap [expr {$core_left + $west_gap}] $core_left $site_width]
+set start [snap [expr {$core_left + $west_gap}] $core_left $site_width]
 for {set pair 0} {$pair < $pairs} {incr pair} {
   set west [lindex $macros [expr {2 * $pair}]]
   set east [lindex $macros [expr {2 * $pair + 1}]]
 
-  $west setOrient MY
-  $west setLocation [expr {round($x * $dbu)}] [expr {round($macro_bottom * $dbu)}]
-  $west setPlacementStatus FIRM
+  set west_x $start
+  while {![between_tracks [expr {$west_x + $macro_width - $pin_depth}] [expr {$west_x + $macro_width}] $m5_tracks]} {
+    set west_x [expr {$west_x + $site_width}]
+  }
 
-  set x [snap [expr {$x + $macro_width + $pair_gap}] $core_left $site_width]
+  # one site at least between pairs: abutted, the macros' obstructions stand 10 nm apart on M1 to M3
+  set east_x [snap [expr {$start + $macro_width + $pair_gap}] $core_left $site_width]
+  set next_start [snap [expr {$east_x + $macro_width}] $core_left $site_width]
+  set limit [expr {$pair < $pairs - 1 ? $next_start - $site_width : $core_right}]
+  while {$east_x + $macro_width > $limit + 1e-6 || ![between_tracks $east_x [expr {$east_x + $pin_depth}] $m5_tracks]} {
+    set east_x [expr {$east_x - $site_width}]
+  }
+
+  $west setOrient MY
+  $west setLocation [expr {round($west_x * $dbu)}] [expr {round($macro_bottom * $dbu)}]
+  $west setPlacementStatus FIRM
   $east setOrient R0
-  $east setLocation [expr {round($x * $dbu)}] [expr {round($macro_bottom * $dbu)}]
+  $east setLocation [expr {round($east_x * $dbu)}] [expr {round($macro_bottom * $dbu)}]
   $east setPlacementStatus FIRM
 
   # keep the strip in front of the pins free of logic, for hold buffers and pin escapes
-  set channel_left [expr {$x - $pair_gap + $halo}]
-  set channel_right [expr {$x - $halo}]
+  set channel_left [expr {$west_x + $macro_width + $halo}]
+  set channel_right [expr {$east_x - $halo}]
+  if {$channel_right - $channel_left < 14.0} {
+    error "floorplan: the channel of pair $pair is [format %.2f [expr {$channel_right - $channel_left}]] um, too short for taps"
+  }
   create_blockage -soft -region [list $channel_left $macro_bottom [expr {$channel_left + $strip}] [expr {$macro_bottom + $macro_height}]]
   create_blockage -soft -region [list [expr {$channel_right - $strip}] $macro_bottom $channel_right [expr {$macro_bottom + $macro_height}]]
 
-  set x [snap [expr {$x + $macro_width}] $core_left $site_width]
+  set start $next_start
 }
-if {$x - $site_width > $core_right + 1e-6} {
-  error "floorplan: the macro row ends at [format %.2f $x] um, past the core edge at $core_right um"
+if {$east_x + $macro_width > $core_right + 1e-6} {
+  error "floorplan: the macro row ends at [format %.2f [expr {$east_x + $macro_width}]] um, past the core edge at $core_right um"
 }
 
 # enqueue stages: the first along the north edge, the second along the south edge

@@ -68,6 +68,18 @@ proc add_lockup {block master name data_net clock_net location} {
   return $latch
 }
 
+# scan ports get a buffer each beside the port, as the other ports got from the flow before the chains existed
+set port_buffer_master [$db findMaster BUFx2_ASAP7_75t_R]
+proc add_port_buffer {block master name port input_net output_net} {
+  set buffer [odb::dbInst_create $block $master $name]
+  [$buffer findITerm A] connect $input_net
+  [$buffer findITerm Y] connect $output_net
+  set box [[$block findBTerm $port] getBBox]
+  set core [$block getCoreArea]
+  $buffer setLocation [$core xMin] [$box yMin]
+  $buffer setPlacementStatus PLACED
+}
+
 # flops and their places after global placement
 set flops {}
 foreach inst [$block getInsts] {
@@ -122,7 +134,9 @@ set summary {}
 set lockups 0
 for {set chain 0} {$chain < $chains} {incr chain} {
   set order [lindex $orders [expr {$chains - 1 - $chain}]]
-  set previous_net [port_net $block "scan_in\[$chain\]"]
+  set previous_net [new_net $block "scan_in_${chain}_buffered"]
+  add_port_buffer $block $port_buffer_master "scan_input_$chain" "scan_in\[$chain\]" \
+    [port_net $block "scan_in\[$chain\]"] $previous_net
   set previous_source ""
   set previous_clock ""
   set previous_place {}
@@ -153,7 +167,8 @@ for {set chain 0} {$chain < $chains} {incr chain} {
 
   # the chain leaves the partition through a latch, in place of the tie cell that held scan_out low,
   # behind the port buffer if there is one
-  set out_net [port_net $block "scan_out\[$chain\]"]
+  set scan_out_net [port_net $block "scan_out\[$chain\]"]
+  set out_net $scan_out_net
   while {1} {
     set driver ""
     foreach pin [$out_net getITerms] {
@@ -173,6 +188,10 @@ for {set chain 0} {$chain < $chains} {incr chain} {
       error "scan_stitch: scan_out\[$chain\] is driven by [$driver getName] ($driver_master), not a tie cell"
     }
     set out_net [[$driver findITerm A] getNet]
+  }
+  if {$out_net eq $scan_out_net} {
+    set out_net [new_net $block "scan_out_${chain}_latched"]
+    add_port_buffer $block $port_buffer_master "scan_output_$chain" "scan_out\[$chain\]" $out_net $scan_out_net
   }
   set latch [add_lockup $block $lockup_master "scan_lockup_${chain}_out" $previous_net $previous_clock $previous_place]
   [$latch findITerm Q] connect $out_net

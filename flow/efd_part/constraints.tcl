@@ -1,0 +1,13 @@
+# port budgets count from the mean clock arrival, which exists only once the tree is built
+set ::clock_tree_built 1
+read_sdc $::env(EFD_PART_SDC)
+set_propagated_clock [all_clocks]
+
+# scan_en is left free in the layout, so that hold is repaired on the shift paths too;
+# sign-off holds it by case analysis in every mode but shift
+unset_case_analysis [get_ports scan_en]
+set_input_delay {*}[at_mean_arrival clk] -min 0 [get_ports scan_en]
+
+# scan_in keeps the hold check that shift mode makes, from the mean clock arrival at the earliest;
+# its setup belongs to the 10 ns shift clock and stays out
+unset_path_exceptions -hold -from [get_ports scan_in*]

@@ -1,0 +1,22 @@
+# the strip of M5 just inside each macro edge, beside the signal pins, is closed while the router
+# works: a via there gets an M4 patch for minimum area that runs into the ends of the macro's supply
+# rails, 48 nm inside the edge, and shorts them
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set m5 [[[ord::get_db] getTech] findLayer M5]
+set ::pin_keepouts {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  set box [$inst getBBox]
+  if {[$inst getOrient] eq "MY"} {
+    set low [expr {[$box xMax] - round(0.12 * $dbu)}]
+    set high [expr {[$box xMax] - round(0.024 * $dbu)}]
+  } else {
+    set low [expr {[$box xMin] + round(0.024 * $dbu)}]
+    set high [expr {[$box xMin] + round(0.12 * $dbu)}]
+  }
+  lappend ::pin_keepouts [odb::dbObstruction_create $block $m5 $low [$box yMin] $high [$box yMax]]
+}
+puts "detail_route: [llength $::pin_keepouts] M5 keep-outs beside macro pins"
