@@ -10,6 +10,8 @@ Run                    Stage      WNS (ps)    TNS (ps)     Hold (ps)  Overflow  
 partition, 8 banks     placement  -92         -2,865       -8.1       not run   -      6,617 (synth)  part_place
 partition, 6 banks     placement  +1.1        0            +2.6       not run   -      5,134 (synth)  part_place
 top                    placement  -24.8       -63.3        +2.4       not run   -      6,494 cells    top_place
+partition, 6 banks     sign-off   +24.1       0            -43.7      0         0      4,333 cells    part_route_signoff
+partition, scan fixed  sign-off   +22.5       0            +9.0       0         0      4,420 cells    part_route_signoff
 =====================  =========  ==========  ===========  =========  ========  =====  =============  ==========
 
 Trial synthesis at 6, 8 and 12 banks, which set the bank count, is recorded in trial_synthesis.
