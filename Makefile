@@ -10,7 +10,7 @@ include tools/equiv.mk
 include tools/sim.mk
 include tests/checks.mk
 
-.PHONY: ci lock front front-part front-top early early-part early-top check equivalence model signoff clean
+.PHONY: ci lock front front-part front-top early early-part early-top check equivalence model signoff handoff clean
 
 # continuous integration, about twenty minutes
 ci: lock front efd_part-place efd_part-def check equivalence early xcheck scan-part
@@ -44,6 +44,33 @@ equivalence: efd_part-equiv
 
 model:
 	$(MAKE) -C model model
+
+# every level from the committed files to GDS, then the sign-off command on each and the project's checks;
+# a level that fails does not stop the next, but the target fails at the end
+signoff: efd_part-final efd_part-views efd_top-final
+	@status=0; \
+	$(SIGNOFF) run signoff/efd_part.toml -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/efd_part || status=1; \
+	$(SIGNOFF) run signoff/efd_top.toml -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/efd_top || status=1; \
+	$(MAKE) -k checks || status=1; \
+	exit $$status
+
+# hand-off views of both levels: GDS, LEF, Liberty, netlist, parasitics and constraints
+HANDOFF := build/handoff
+PART_FINAL := $(PART_RESULTS)/6_final
+TOP_FINAL := $(TOP_RESULTS)/6_final
+
+handoff: efd_part-final efd_part-views efd_top-final
+	rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)/efd_part $(HANDOFF)/efd_top
+	cp build/efd_part/final.gds $(PART_VIEWS)/efd_part.lef $(PART_VIEWS)/efd_part_slow.lib \
+	  $(PART_VIEWS)/efd_part_typical.lib $(PART_VIEWS)/efd_part_fast.lib $(HANDOFF)/efd_part/
+	cp $(PART_FINAL).v $(HANDOFF)/efd_part/efd_part.v
+	cp $(PART_FINAL).spef $(HANDOFF)/efd_part/efd_part.spef
+	cp sdc/efd_part.sdc $(HANDOFF)/efd_part/
+	cp build/efd_top/final.gds $(HANDOFF)/efd_top/
+	cp $(TOP_FINAL).v $(HANDOFF)/efd_top/efd_top.v
+	cp $(TOP_FINAL).spef $(HANDOFF)/efd_top/efd_top.spef
+	cp sdc/efd_top.sdc $(HANDOFF)/efd_top/
+	cd $(HANDOFF) && find . -type f | sort | xargs sha256sum > MANIFEST
 
 clean:
 	rm -rf build/efd_part build/efd_top build/signoff
