@@ -30,10 +30,10 @@ front-part:
 # constraints and taps before routing, on the placed partition and the top's netlist
 early: early-part early-top
 
-early-part: build/efd_part/placed.def
+early-part: $(PART_BUILD)/placed.def
 	$(SIGNOFF) run signoff/efd_part.toml -j $(SIGNOFF_CORES) --early $< --out $(SIGNOFF_OUT)/efd_part.early
 
-early-top: build/efd_top/synth.v
+early-top: $(TOP_BUILD)/synth.v
 	$(SIGNOFF) run signoff/efd_top.toml -j $(SIGNOFF_CORES) --early $< --out $(SIGNOFF_OUT)/efd_top.early
 
 # floorplan and scan targets on the placed partition
