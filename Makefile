@@ -10,7 +10,7 @@ include tools/equiv.mk
 include tools/sim.mk
 include tests/checks.mk
 
-.PHONY: ci lock front front-part front-top early early-part early-top check equivalence model signoff handoff clean
+.PHONY: efd_part-placed-views ci lock front front-part front-top early early-part early-top check equivalence model signoff handoff clean
 
 # continuous integration, about twenty minutes
 ci: lock front efd_part-place efd_part-def check equivalence early xcheck scan-part
@@ -33,8 +33,14 @@ early: early-part early-top
 early-part: $(PART_BUILD)/placed.def
 	$(SIGNOFF) run signoff/efd_part.toml -j $(SIGNOFF_CORES) --early $< --out $(SIGNOFF_OUT)/efd_part.early
 
-early-top: $(TOP_BUILD)/synth.v
-	$(SIGNOFF) run signoff/efd_top.toml -j $(SIGNOFF_CORES) --early $< --out $(SIGNOFF_OUT)/efd_top.early
+# the top is judged against views of the placed partition, with placement parasitics
+PLACED_VIEWS := build/efd_part/placed_views
+
+efd_part-placed-views: $(PART_RESULTS)/3_place.odb
+	$(MAKE) efd_part-views PART_VIEWS=$(PROJECT_ROOT)/$(PLACED_VIEWS) PART_VIEW_SOURCE=$(PART_RESULTS)/3_place.odb PART_VIEW_SPEF=
+
+early-top: $(TOP_BUILD)/synth.v efd_part-placed-views
+	$(SIGNOFF) run signoff/efd_top.toml -j $(SIGNOFF_CORES) --early $< -D part_views=$(PLACED_VIEWS) --out $(SIGNOFF_OUT)/efd_top.early
 
 # floorplan and scan targets on the placed partition
 check: efd_part-check

@@ -171,9 +171,10 @@ efd_part-clock-report: $(PART_BUILD)/clock_report.txt
 PART_VIEWS ?= $(PART_BUILD)/views
 PART_VIEW_SOURCE ?= $(PART_RESULTS)/6_final.odb
 PART_VIEW_SCRIPT := $(PROJECT_ROOT)/flow/scripts/partition_views.tcl
+PART_VIEW_SPEF ?= $(PART_RESULTS)/6_final.spef
 
 part_routed_view = @mkdir -p $(PART_VIEWS); \
-  VIEW_DB=$(PART_VIEW_SOURCE) VIEW_SPEF=$(PART_RESULTS)/6_final.spef VIEW_SDC=$(PART_SDC) PLATFORM_DIR=$(ASAP7_DIR) \
+  VIEW_DB=$(PART_VIEW_SOURCE) VIEW_SPEF=$(PART_VIEW_SPEF) VIEW_SDC=$(PART_SDC) PLATFORM_DIR=$(ASAP7_DIR) \
   VIEW_CORNER=$(1) VIEW_LIBS="$(PART_LIBS_$(1))" VIEW_LIB=$(PART_VIEWS)/efd_part_$(1).lib VIEW_LEF=$(2) \
   $(PNR_RUN) $(PART_VIEW_SCRIPT) > $(PART_VIEWS)/efd_part_$(1).log 2>&1 || \
   { tail -20 $(PART_VIEWS)/efd_part_$(1).log; exit 1; }

@@ -1,6 +1,10 @@
 include = ["signoff/efd_top.limits.toml", "signoff/efd_top_bumps.toml"]
 design = "design.json"
 
+[vars]
+# the partition's views; CI judges the top early against views of the placed partition
+part_views = "build/efd_part/views"
+
 [files]
 synth = "build/efd_top/synth.v"
 def = "build/efd_top/final.def"
@@ -28,9 +32,9 @@ model = ["sim/fakeregfile_128x64.v"]
 
 [[macro]]
 name = "efd_part"
-lef = "build/efd_part/views/efd_part.lef"
+lef = "$part_views/efd_part.lef"
 gds = "build/efd_part/final.gds"
-lib = { slow = "build/efd_part/views/efd_part_slow.lib", typical = "build/efd_part/views/efd_part_typical.lib", fast = "build/efd_part/views/efd_part_fast.lib" }
+lib = { slow = "$part_views/efd_part_slow.lib", typical = "$part_views/efd_part_typical.lib", fast = "$part_views/efd_part_fast.lib" }
 
 [[inserted]]
 hold = { scan_en = 0 }
