@@ -42,3 +42,51 @@ Line and branch coverage                        98.7% and 97.1%
 ==============================================  ===================  ===================
 
 Open after this run: the mutant score, which needs sharper tests, and the record of a whole run.
+
+Whole run with the record
+-------------------------
+
+The whole sign-off was run again on the second layout, from commit 4d4976e, and its figures were written to
+runs/signoff.csv. Every check passed but two: mutants, which stays open in signoff/pending, and record, which
+failed only because its pending row had nothing left under it (the row is now removed). The run's summary lines::
+
+    N/A   frozen       the configuration freezes nothing
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    PASS  lock         2 of 2 items passed, 0 s
+    N/A   antenna      the kit has no antenna rules
+    PASS  placement    4 of 4 items passed, 26 s
+    PASS  grid         7 of 7 items passed, 34 s
+    PASS  size         2 of 2 items passed, 50 s
+    PASS  design       14 of 14 items passed, 52 s
+    PASS  structure    7 of 7 items passed, 54 s
+    PASS  lvs          7 of 7 items passed, 199 s
+    PASS  macros       7 of 7 items passed, 268 s
+    PASS  equiv        6 of 6 items passed, 284 s
+    PASS  bench        12 of 12 items passed, 338 s
+    PASS  crossings    6 of 6 items passed, 397 s
+    PASS  coverage     3 of 3 items passed, 547 s
+    PASS  parasitics   3 of 3 items passed, 554 s
+    PASS  electrical   25 of 25 items passed, 555 s
+    PASS  corners      17 of 17 items passed, 558 s
+    PASS  slack        72 of 72 items passed, 558 s
+    PASS  power        3 of 3 items passed, 631 s
+    PASS  rtl          7 of 7 items passed, 666 s
+    PASS  routing      6 of 6 items passed, 755 s
+    PASS  gatesim      18 of 18 items passed, 808 s
+    PASS  ir           2 of 2 items passed, 830 s
+    PASS  drc          3 of 3 items passed, 841 s
+    OPEN  mutants      1 of 2 items passed, 1057 s
+    PASS  clocks       20 of 20 items passed, 1283 s
+    PASS  exceptions   3 of 3 items passed, 1284 s
+    PASS  constrained  33 of 33 items passed, 1284 s
+    PASS  sdc          38 of 38 items passed, 1286 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    N/A   goals        no [[goal]] has a bound
+    N/A   faults       no [[fault]] is listed for this run
+    FAIL  record       0 of 1 items passed, 0 s
+    SIGNOFF FAIL efd_part (not signed off): 26 passed; failed: record; open: mutants; not applicable: frozen, antenna, rebuilt, levels, goals, faults
+
+Figures of that run: setup +22.5 ps and hold +9.0 ps over every mode and corner, clock insertion 164 ps, skew
+13.4 ps, slew 29 ps, port skew 6.4 ps, 71.2 mW on the bench's workload, IR drop 0.27%, utilization 53.1%,
+31,493 placed cells, coverage 98.7% of lines and 97.1% of branches, mutants 22 of 30 (20 control mutants: 14).
+One mutant fewer was caught than in the first run (23 of 30); the cause was not looked into.

@@ -1,0 +1,19 @@
+name,figure,value
+efd_part,bench_bist_cycles,770
+efd_part,bench_decision_latency_cycles,14
+efd_part,bench_drop_rate,0.007703
+efd_part,bench_notices_per_cycle,1.7485
+efd_part,bench_updates_per_cycle,4
+efd_part,bench_window_cycles,4000
+efd_part,cell_area_um2,4420.17
+efd_part,core_area_um2,11592.3
+efd_part,die_area_um2,12602.4
+efd_part,excepted_endpoints,24
+efd_part,exceptions,13
+efd_part,hold_slack_ns,0.009028
+efd_part,period_ns,0.833
+efd_part,power_mw,71.2159
+efd_part,setup_slack_ns,0.022473
+efd_part,synth_cells,25222
+efd_part,timed_endpoints,47377
+efd_part,wire_length_um,217936
