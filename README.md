@@ -8,32 +8,38 @@ drained. It is built in ASAP7 for 1.2 GHz as a top level, `efd_top`, with four c
 
 ![Top level after placement](doc/images/efd_top_placed.png)
 
+The routed partition is shown in doc/images/efd_part_routed.png.
+
 The specification is doc/plan.rst, the ports and registers are in doc/interface.rst, and the review table is
 doc/design_review.rst.
 
 ## Status
 
-The design is **not signed off**. Both levels are placed on their designed floorplans at full size, and the
-testbench, the reference model and the two protocol models run. Clock trees, routing, GDS and the whole sign-off
-run are not finished, and every check that needs them stands in signoff/pending.
+The design is **not signed off**. The partition `efd_part` passes every check of the sign-off command in all four
+modes except mutants, which stay open in signoff/pending (22 of 30 caught, 26 needed). The top `efd_top` is placed
+on its designed floorplan and its routing is under way; its checks that need a routed layout stand in
+signoff/pending. The figures below come from the partition's whole sign-off run at commit 4d4976e
+(runs/part_route_signoff.rst, runs/signoff.csv) unless the row names another run.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Core clock, slow corner, 5% OCV, 25 ps uncertainty | 833 ps | partition +1.1 ps, top -24.8 ps worst slack at placement, ideal clocks | runs/part_place.rst, runs/top_place.rst; ce1a0b0, a47030c |
-| Hold, fast corner, 8 ps uncertainty | 0 ps | partition +2.6 ps, top +2.4 ps at placement | same |
-| Sustained rate | 4 updates a cycle | 4.000 | bench +test=workload; 05d4957 |
-| Decision latency | 15 cycles at most | 14 | bench +test=latency; 05d4957 |
-| BIST, every macro on the final netlist | under 20,000 cycles | 770 cycles on RTL; not yet on a netlist | bench +test=bist; 05d4957 |
-| Partition utilization | 53% | 52.9% planned, 50.4% after placement | runs/part_place.rst; ce1a0b0 |
-| Channels between partitions | 12 um at most | 11.34 um | runs/top_place.rst; a47030c |
-| Static IR drop at peak, partition share | 0.4% | 0.32% at placement (activity 0.5, not the peak report) | runs/part_place.rst; ce1a0b0 |
-| Static IR drop at peak, top share | 2.0% | 1.73% at placement (the plan's power estimate) | runs/top_place.rst; a47030c |
-| SLVT share | 32% of cells | 17.5% in the partition after synthesis | runs/part_place.rst; ce1a0b0 |
-| Scan chain lengths | within 2% | partition 1,349 to 1,350 (0.07%), top segments 405 to 406 | runs/part_place.rst, runs/top_place.rst |
-| Sign-off, both levels, four modes | SIGNOFF PASS | not run | |
+| Core clock, slow corner, 5% OCV, 25 ps uncertainty, every mode | 833 ps | partition +22.5 ps after routing; top -24.8 ps at placement | part_route_signoff, 4d4976e; top_place, a47030c |
+| Hold, every corner and mode, 8 ps uncertainty | 0 ps | partition +9.0 ps after routing; top +2.4 ps at placement | same |
+| Sustained rate | 4 updates a cycle | 4.000 | bench +test=workload, 4d4976e |
+| Decision latency | 15 cycles at most | 14 | bench +test=latency, 4d4976e |
+| BIST, every macro | under 20,000 cycles | 770 cycles, 32 of 32 pass, on the synthesized top with the routed partition netlist | tests/checks.mk bist-netlist, cdfefc7 |
+| Partition utilization | 53% | 53.1% | part_route_signoff, 4d4976e |
+| Channels between partitions | 12 um at most | 11.34 um | top_place, a47030c |
+| Static IR drop, partition share at peak | 0.4% | 0.27% on the bench's workload (71.2 mW); 0.26% at 1.25 times the plan's peak estimate | part_route_signoff; tests/checks.mk ir-report |
+| Static IR drop, both levels at 1.25 times peak | 3% | 1.04% (top placed, partition routed) | tests/checks.mk ir-report, cdfefc7 |
+| SLVT share | 32% of cells | 15.4% partition, 15.1% top with partitions | tests/checks.mk slvt-share, cdfefc7 |
+| Scan chain lengths | within 2% | partition 1,349 to 1,350 (0.07%); top chains 1,755 each | tests/checks.mk scan-part, scan-top, cdfefc7 |
+| Coverage of lines and branches | 90% | 98.7% and 97.1% | part_route_signoff, 4d4976e |
+| Mutants caught | 26 of 30, 14 of 20 | partition 22 of 30 and 14 of 20; top 22 of 30 and 13 of 20 | part_route_signoff; CI run at cdfefc7 |
+| Sign-off, both levels, four modes | SIGNOFF PASS | partition: every check but mutants; top: not run | |
 
-Figures at placement use ideal clocks and estimated wires; the SRAM has a typical-only timing view, so every
-figure on a path through a macro is an estimate.
+Every figure on a path through a macro is an estimate, because the register-file macro has a typical-only timing
+view. The IR figures at 1.25 times peak use the plan's activity estimate, not the bench's workload.
 
 ## Building and testing
 
