@@ -22,6 +22,9 @@ package efd_bench_pkg;
   // a notice accepted this many edges or more after its descriptor cannot reach that decision
   localparam int NOTICE_UNSEEN = 13;
 
+  // descriptors stop this many cycles before a flow clear, so that no decision is in flight
+  localparam int CLEAR_QUIET_CYCLES = LATENCY + 1;
+
   // register map
   localparam bit [11:0] REG_ID = 12'h000;
   localparam bit [11:0] REG_CONTROL = 12'h004;
@@ -53,6 +56,7 @@ package efd_bench_pkg;
                                           32'hC2B2AE35};
 
   bit [73:0] hash_row [104];
+  bit [73:0] hash_byte [13][256];
 
   function automatic void init_hashes();
     for (int h = 0; h < 5; h++) begin
@@ -68,14 +72,21 @@ package efd_bench_pkg;
           hash_row[i][73:64] = x[9:0];
       end
     end
+    for (int b = 0; b < 13; b++)
+      for (int value = 0; value < 256; value++) begin
+        hash_byte[b][value] = '0;
+        for (int i = 0; i < 8; i++)
+          if (value[i])
+            hash_byte[b][value] ^= hash_row[8*b + i];
+      end
   endfunction
 
+  // one table lookup for each key byte
   function automatic bit [73:0] hash_key(bit [103:0] key);
     bit [73:0] hash;
     hash = '0;
-    for (int i = 0; i < 104; i++)
-      if (key[i])
-        hash ^= hash_row[i];
+    for (int b = 0; b < 13; b++)
+      hash ^= hash_byte[b][key[8*b +: 8]];
     return hash;
   endfunction
 
@@ -174,6 +185,8 @@ package efd_bench_pkg;
     int q_epoch [STAGES][NUM_BANKS][QUEUE_DEPTH];
     int q_ref [STAGES][NUM_BANKS][QUEUE_DEPTH][MERGE_LIMIT];
     int busy_cycles [STAGES][NUM_BANKS];
+    // the place of the queue head, which moves on at every issue and returns to 0 only at a core reset
+    int q_head [STAGES][NUM_BANKS];
     int scrub_row [STAGES][NUM_BANKS];
 
     // flow-state entries, with the count taken after every accepted notice
@@ -288,6 +301,9 @@ package efd_bench_pkg;
       reset_counters();
       pkt_threshold = PKT_THRESHOLD_RESET;
       byte_threshold = BYTE_THRESHOLD_RESET;
+      for (int p = 0; p < STAGES; p++)
+        for (int b = 0; b < NUM_BANKS; b++)
+          q_head[p][b] = 0;
     endfunction
 
     // descriptors accepted in an uncertain window keep only their valid, flow and tag checks
@@ -394,6 +410,7 @@ package efd_bench_pkg;
             else
               read_modify_write(p, b, 0);
             pop_head(p, b);
+            q_head[p][b] = (q_head[p][b] + 1) % QUEUE_DEPTH;
             busy_cycles[p][b]++;
           end else begin
             scrub(p, b, epoch);
@@ -403,8 +420,8 @@ package efd_bench_pkg;
             int e;
             e = q_count[p][b];
             if (verbose)
-              $display("%s: edge %0d partition %0d bank %0d forced scrub behind %0d entries", name, edge_number,
-                       p, b, e);
+              $display("%s: edge %0d partition %0d bank %0d forced scrub behind %0d entries, head at %0d", name,
+                       edge_number, p, b, e, q_head[p][b]);
             q_scrub[p][b][e] = 1;
             q_row[p][b][e] = -1;
             q_updates[p][b][e] = 0;
@@ -613,6 +630,11 @@ package efd_bench_pkg;
 
     function int flow_count(int flow);
       return f_count[flow];
+    endfunction
+
+    // priority with count 0 and no notice that could still arrive
+    function bit flow_is_fresh(int flow);
+      return !f_bulk[flow] && !f_lost[flow] && !f_unknown[flow] && f_count[flow] == 0 && f_pending[flow] == 0;
     endfunction
   endclass
 endpackage

@@ -134,10 +134,10 @@ module efd_tb;
   longint edge_number = 0;
   longint cycle_limit = 200000;
 
-  task automatic fail(input string text);
+  function automatic void fail(string text);
     failures++;
     $error("%s", text);
-  endtask
+  endfunction
 
   // watchdog
   initial begin
@@ -187,12 +187,24 @@ module efd_tb;
   int sequence_tag [LANES];
   longint accepted_descriptors = 0;
 
-  // traffic manager with its priority queue
-  int priority_queue [$];
+  // traffic manager with its priority and bulk queues
+  typedef struct packed {
+    bit exempt;
+    longint order;
+    int flow;
+  } packet_t;
+
+  packet_t priority_queue [$];
   int held_flow = -1;
-  int held_queue [$];
+  packet_t held_queue [$];
+  packet_t bulk_queue [$];
+  int queued_priority [FLOWS];
+  int queued_bulk [FLOWS];
+  longint packet_order = 0;
+  longint overtaken = 0;
+  bit bulk_paused = 0;
   bit traffic_manager_on = 1;
-  int notice_rate = 2;
+  bit [1:0] notice_ports = 2'b11;
   bit [1:0] notice_holding = '0;
   bit [11:0] notice_word [2];
   longint accepted_notices = 0;
@@ -272,14 +284,17 @@ module efd_tb;
     end
 
     for (int j = 0; j < 2; j++) begin
-      if (!trace_mode && !notice_holding[j] && traffic_manager_on && j < notice_rate &&
+      if (!trace_mode && !notice_holding[j] && traffic_manager_on && notice_ports[j] &&
           priority_queue.size() > 0) begin
-        notice_word[j] = 12'(priority_queue.pop_front());
+        notice_word[j] = 12'(send_priority_packet());
         notice_holding[j] = 1;
       end
       deq_valid[j] <= notice_holding[j];
       deq_flow[12*j +: 12] <= notice_word[j];
     end
+
+    if (!bulk_paused)
+      send_bulk_packets();
   end
 
   function automatic bit lanes_empty();
@@ -302,10 +317,77 @@ module efd_tb;
     held_flow = -1;
   endtask
 
-  task automatic flush_traffic_manager();
+  // packets decided in a loose window, or that are not real, take no part in the order checks
+  function automatic packet_t make_packet(int flow, bit exempt);
+    packet_t packet;
+    packet.exempt = exempt;
+    packet.order = packet_order++;
+    packet.flow = flow;
+    return packet;
+  endfunction
+
+  function automatic void queue_priority(packet_t packet);
+    if (!packet.exempt)
+      queued_priority[packet.flow]++;
+    if (packet.flow == held_flow)
+      held_queue.push_back(packet);
+    else
+      priority_queue.push_back(packet);
+  endfunction
+
+  // a flow is demoted only once none of its priority packets are left in the traffic manager
+  function automatic void queue_bulk(packet_t packet);
+    if (!packet.exempt && queued_priority[packet.flow] > 0)
+      fail($sformatf("edge %0d: bulk decision for flow %03h with %0d priority packets queued", edge_number,
+                     packet.flow, queued_priority[packet.flow]));
+    queued_bulk[packet.flow]++;
+    bulk_queue.push_back(packet);
+  endfunction
+
+  // a priority packet never leaves ahead of an older bulk packet of its flow, unless that one was accepted
+  function automatic int send_priority_packet();
+    packet_t packet;
+    packet = priority_queue.pop_front();
+    if (!packet.exempt) begin
+      queued_priority[packet.flow]--;
+      if (queued_bulk[packet.flow] > 0)
+        foreach (bulk_queue[i])
+          if (bulk_queue[i].flow == packet.flow && bulk_queue[i].order < packet.order) begin
+            if (bulk_queue[i].exempt)
+              overtaken++;
+            else
+              fail($sformatf("edge %0d: priority packet of flow %03h overtakes its own bulk packet", edge_number,
+                             packet.flow));
+            break;
+          end
+    end
+    return packet.flow;
+  endfunction
+
+  function automatic void send_bulk_packets();
+    for (int i = 0; i < LANES && bulk_queue.size() > 0; i++)
+      queued_bulk[bulk_queue.pop_front().flow]--;
+  endfunction
+
+  // after a core reset or before a flow clear, bulk packets still queued may be overtaken by their flows
+  function automatic void accept_overtaking();
+    foreach (bulk_queue[i])
+      bulk_queue[i].exempt = 1;
+  endfunction
+
+  function automatic void clear_priority_queue();
     priority_queue.delete();
     held_queue.delete();
     notice_holding = '0;
+    for (int f = 0; f < FLOWS; f++)
+      queued_priority[f] = 0;
+  endfunction
+
+  task automatic flush_traffic_manager();
+    clear_priority_queue();
+    bulk_queue.delete();
+    for (int f = 0; f < FLOWS; f++)
+      queued_bulk[f] = 0;
   endtask
 
   task automatic drain_traffic_manager();
@@ -318,18 +400,30 @@ module efd_tb;
   endtask
 
   // enqueue bus traffic, three words in four cycles
+  bit enqueue_idle = 0;
+
   always @(negedge clk)
     for (int k = 0; k < 4; k++) begin
-      enq_in_valid[k] <= $urandom_range(0, 3) != 0;
-      for (int w = 0; w < 16; w++)
-        enq_in_data[512*k + 32*w +: 32] <= $urandom();
+      if (enqueue_idle) begin
+        enq_in_valid[k] <= 1'b0;
+      end else begin
+        enq_in_valid[k] <= $urandom_range(0, 3) != 0;
+        for (int w = 0; w < 16; w++)
+          enq_in_data[512*k + 32*w +: 32] <= $urandom();
+      end
     end
 
   logic [3:0] enq_valid_history [2];
   logic [2047:0] enq_data_history [2];
   longint enqueue_words = 0;
+  bit [3:0] enqueue_word_seen = '0;
+  bit [511:0] enq_last_word [4];
+  bit enqueue_hold_checked = 1;
 
+  // the output holds the last word that passed, except in test mode, where every clock gate is open
   always @(posedge clk) begin
+    if (!enqueue_hold_checked)
+      enqueue_word_seen = '0;
     if (edge_number >= 3) begin
       if (enq_out_valid !== enq_valid_history[1])
         fail($sformatf("edge %0d: enq_out_valid %b, expected %b", edge_number, enq_out_valid,
@@ -337,11 +431,18 @@ module efd_tb;
       for (int k = 0; k < 4; k++)
         if (enq_valid_history[1][k] === 1'b1) begin
           enqueue_words++;
+          enqueue_word_seen[k] = enqueue_hold_checked;
           if (enq_out_data[512*k +: 512] !== enq_data_history[1][512*k +: 512])
             fail($sformatf("edge %0d: enq_out_data of partition %0d differs from enq_in two edges before",
                            edge_number, k));
+        end else if (enqueue_word_seen[k] && enq_out_data[512*k +: 512] !== enq_last_word[k]) begin
+          fail($sformatf("edge %0d: enq_out_data of partition %0d changed with no valid word", edge_number, k));
+          enqueue_word_seen[k] = 0;
         end
     end
+    for (int k = 0; k < 4; k++)
+      if (enq_valid_history[1][k] === 1'b1)
+        enq_last_word[k] = enq_data_history[1][512*k +: 512];
     enq_valid_history[1] <= enq_valid_history[0];
     enq_data_history[1] <= enq_data_history[0];
     enq_valid_history[0] <= enq_in_valid;
@@ -351,6 +452,64 @@ module efd_tb;
   // checks and the scoreboard at every clk edge
   bit core_ready_seen = 0;
   bit loose_window = 0;
+  longint lane_accept_edge [LANES];
+  longint last_accept_edge = 0;
+
+  // writes as the register file takes them, at the clk edge after the axi_clk edge that completes them
+  bit write_address_held = 0;
+  bit write_data_held = 0;
+  bit [11:0] written_address;
+  bit [31:0] written_data;
+  bit [3:0] written_strobe;
+  longint clear_edge = -1;
+  bit clear_rule_waived = 0;
+
+  function automatic void watch_axi_write();
+    bit address_fire;
+    bit data_fire;
+    if (axi_clk !== 1'b1)
+      return;
+    if (!s_axi_aresetn) begin
+      write_address_held = 0;
+      write_data_held = 0;
+      return;
+    end
+    address_fire = s_axi_awvalid && s_axi_awready;
+    data_fire = s_axi_wvalid && s_axi_wready;
+    if (address_fire)
+      written_address = s_axi_awaddr;
+    if (data_fire) begin
+      written_data = s_axi_wdata;
+      written_strobe = s_axi_wstrb;
+    end
+    write_address_held = write_address_held || address_fire;
+    write_data_held = write_data_held || data_fire;
+    if (write_address_held && write_data_held) begin
+      write_address_held = 0;
+      write_data_held = 0;
+      if (written_address[11:2] == REG_CONTROL[11:2] && written_strobe[0] && written_data[2])
+        clear_edge = edge_number + 1;
+    end
+  endfunction
+
+  // the traffic manager's duties before a flow clear
+  function automatic void check_clear_rule();
+    int outstanding;
+    if (clear_rule_waived)
+      return;
+    if (edge_number - last_accept_edge < CLEAR_QUIET_CYCLES)
+      fail($sformatf("edge %0d: flow clear written %0d cycles after the last descriptor", edge_number,
+                     edge_number - last_accept_edge));
+    if (priority_queue.size() > 0 || held_queue.size() > 0 || notice_holding != 0)
+      fail($sformatf("edge %0d: flow clear written before the priority queue was drained", edge_number));
+    outstanding = 0;
+    foreach (bulk_queue[i])
+      if (!bulk_queue[i].exempt)
+        outstanding++;
+    if (outstanding > 0)
+      fail($sformatf("edge %0d: flow clear written with %0d bulk packets neither sent nor given up", edge_number,
+                     outstanding));
+  endfunction
 
   always @(posedge clk) begin
     bit [3:0] taken;
@@ -380,13 +539,16 @@ module efd_tb;
     end
 
     for (int k = 0; k < LANES; k++) begin
-      if (taken[k])
+      if (taken[k]) begin
         lane_holding[k] = 0;
-      if (steer_valid[k] === 1'b1 && steer_bulk[k] === 1'b0 && rst_n) begin
-        if (int'(steer_flow[12*k +: 12]) == held_flow)
-          held_queue.push_back(held_flow);
+        lane_accept_edge[k] = edge_number;
+        last_accept_edge = edge_number;
+      end
+      if (steer_valid[k] === 1'b1 && rst_n && !trace_mode) begin
+        if (steer_bulk[k] === 1'b0)
+          queue_priority(make_packet(int'(steer_flow[12*k +: 12]), loose_window));
         else
-          priority_queue.push_back(int'(steer_flow[12*k +: 12]));
+          queue_bulk(make_packet(int'(steer_flow[12*k +: 12]), loose_window));
       end
     end
     for (int j = 0; j < 2; j++)
@@ -399,10 +561,13 @@ module efd_tb;
 
     // the traffic manager drops its priority queue and pending notices when the core is reset
     if (!rst_n) begin
-      priority_queue.delete();
-      held_queue.delete();
-      notice_holding = '0;
+      clear_priority_queue();
+      accept_overtaking();
     end
+
+    if (edge_number == clear_edge)
+      check_clear_rule();
+    watch_axi_write();
   end
 
   // axi
@@ -489,6 +654,55 @@ module efd_tb;
         break;
       end
     end
+    @(negedge clk);
+  endtask
+
+  // presents the address, the data or both, and waits until each presented one is accepted
+  task automatic axi_present(input bit send_address, input bit send_data, input bit [11:0] address,
+                             input bit [31:0] data, input string what);
+    bit address_taken;
+    bit data_taken;
+    int waited;
+    @(negedge clk);
+    if (send_address) begin
+      s_axi_awvalid = 1;
+      s_axi_awaddr = address;
+    end
+    if (send_data) begin
+      s_axi_wvalid = 1;
+      s_axi_wdata = data;
+      s_axi_wstrb = 4'hF;
+    end
+    waited = 0;
+    while (s_axi_awvalid || s_axi_wvalid) begin
+      @(posedge axi_clk);
+      address_taken = s_axi_awvalid && s_axi_awready;
+      data_taken = s_axi_wvalid && s_axi_wready;
+      @(negedge clk);
+      if (address_taken)
+        s_axi_awvalid = 0;
+      if (data_taken)
+        s_axi_wvalid = 0;
+      if (++waited > 20) begin
+        fail($sformatf("%s: not accepted in 20 cycles", what));
+        s_axi_awvalid = 0;
+        s_axi_wvalid = 0;
+      end
+    end
+  endtask
+
+  task automatic axi_wait_response(input string what, output bit [1:0] response);
+    int waited;
+    waited = 0;
+    response = 2'b11;
+    do begin
+      @(posedge axi_clk);
+      waited++;
+    end while (!(s_axi_bvalid && s_axi_bready) && waited < 20);
+    if (s_axi_bvalid && s_axi_bready)
+      response = s_axi_bresp;
+    else
+      fail($sformatf("%s: no write response in 20 cycles", what));
     @(negedge clk);
   endtask
 
@@ -590,6 +804,7 @@ module efd_tb;
       flush_traffic_manager();
       sb.errors_exact = 0;
     end
+    accept_overtaking();
     write_register(REG_CONTROL, 32'h4);
     wait_ready("flow clear", 2000);
     read_register(REG_STATUS, status);
@@ -815,6 +1030,27 @@ module efd_tb;
     return flow_of(lane, hash_key(key));
   endfunction
 
+  // a key whose flow entry has seen no decision that could still count
+  function automatic bit [103:0] fresh_key(int lane, bit [73:0] mask, bit [73:0] target);
+    bit [103:0] key;
+    for (int attempt = 0; attempt < 200; attempt++) begin
+      key = key_like(mask, target);
+      if (sb.flow_is_fresh(key_flow(lane, key)))
+        return key;
+    end
+    $fatal(1, "no fresh flow on lane %0d", lane);
+    return key;
+  endfunction
+
+  // the top four bits of a stage hash that keep it in one bank
+  function automatic int bank_top_bits(int bank);
+    for (int top = 0; top < 16; top++)
+      if (bank_of(16'(top << 12)) == bank && bank_of(16'((top << 12) | 12'hFFF)) == bank)
+        return top;
+    $fatal(1, "no top bits select bank %0d alone", bank);
+    return 0;
+  endfunction
+
   task automatic fill_pool(input int size);
     for (int k = 0; k < LANES; k++)
       for (int i = 0; i < size; i++)
@@ -899,7 +1135,7 @@ module efd_tb;
     fill_pool(512);
     generator_rate = 100;
     generator_mode = 1;
-    notice_rate = 2;
+    notice_ports = 2'b11;
     traffic_manager_on = 1;
     repeat (400)
       @(posedge clk);
@@ -1062,9 +1298,12 @@ module efd_tb;
     if (sb.flow_count(returning_flow) != 0 || sb.flow_is_bulk(returning_flow))
       fail("returning flow is not in priority with count 0");
     target_edge = epoch_start + longint'(return_epoch - epoch_base) * epoch_length + epoch_length / 2;
+    // the enqueue bus rests during the wait to save simulation time
+    enqueue_idle = 1;
     while (edge_number < target_edge - 1000)
       repeat (1000)
         @(posedge clk);
+    enqueue_idle = 0;
     check_epoch_register("256 epochs later");
     while (edge_number < target_edge)
       @(posedge clk);
@@ -1105,6 +1344,9 @@ module efd_tb;
     bit [127:0] tap_data;
     longint release_edge;
     int waited;
+    bit [103:0] demoted;
+    int demoted_flow;
+    longint overtaken_before;
     cycle_limit = 20000;
     fill_pool(256);
     set_thresholds(6, 20000);
@@ -1220,6 +1462,7 @@ module efd_tb;
     lanes_paused = 1;
     drain_traffic_manager();
     traffic_manager_on = 0;
+    enqueue_hold_checked = 0;
     tap_instruction(IR_TEST_MODE);
     tap_shift_dr(1, 128'h1, tap_data);
     tap_shift_dr(1, 128'h1, tap_data);
@@ -1240,12 +1483,42 @@ module efd_tb;
       fail("test mode still set after trst_n");
     repeat (20)
       @(posedge clk);
+    enqueue_hold_checked = 1;
     lanes_paused = 0;
     traffic_manager_on = 1;
     generator_mode = 1;
     repeat (300)
       @(posedge clk);
     generator_mode = 0;
+
+    // a core reset returns a demoted flow to priority while its bulk packet is still queued
+    wait_lanes_empty();
+    drain_traffic_manager();
+    demoted = random_key();
+    demoted_flow = key_flow(1, demoted);
+    for (int i = 0; i < 8; i++)
+      push_descriptor(1, demoted, 100);
+    wait_lanes_empty();
+    drain_traffic_manager();
+    bulk_paused = 1;
+    send_and_wait(1, demoted, 100);
+    expect_decision(demoted_flow, 1, "flow demoted before a core reset");
+    overtaken_before = overtaken;
+    @(negedge clk);
+    rst_n = 0;
+    repeat (4)
+      @(posedge clk);
+    #(clk_high_ps * 0.6ps);
+    rst_n = 1;
+    epoch_start = edge_number;
+    wait_ready("core reset with a bulk packet queued", 200);
+    set_thresholds(6, 20000);
+    send_and_wait(1, demoted, 100);
+    expect_decision(demoted_flow, 0, "demoted flow after a core reset");
+    drain_traffic_manager();
+    if (overtaken != overtaken_before + 1)
+      fail($sformatf("%0d bulk packets overtaken after the core reset, expected 1", overtaken - overtaken_before));
+    bulk_paused = 0;
   endtask
 
   // register interface
@@ -1264,6 +1537,7 @@ module efd_tb;
     bit matched;
     int count_flow;
     bit [103:0] count_key;
+    bit [31:0] drops_before [STAGES];
     cycle_limit = 20000;
 
     // reset values
@@ -1369,6 +1643,62 @@ module efd_tb;
       fail($sformatf("read meeting a write returned %08h, expected the old value 111", data));
     expect_register(REG_PKT_THRESHOLD, 32'h222, "after the meeting write");
 
+    // a response waits unchanged while bready is low, with the next write address already presented
+    s_axi_bready = 0;
+    axi_present(1, 1, 12'h800, 32'h5, "unmapped write");
+    @(negedge clk);
+    s_axi_awvalid = 1;
+    s_axi_awaddr = REG_PKT_THRESHOLD;
+    repeat (4) begin
+      @(posedge axi_clk);
+      if (s_axi_bvalid !== 1'b1 || s_axi_bresp !== 2'b10)
+        fail($sformatf("held write response: bvalid %b bresp %b, expected 1 and 10", s_axi_bvalid, s_axi_bresp));
+    end
+    @(negedge clk);
+    s_axi_bready = 1;
+    axi_wait_response("unmapped write", response);
+    if (response !== 2'b10)
+      fail($sformatf("unmapped write answered %b after bready rose", response));
+
+    // write address before write data, then write data before write address
+    axi_present(1, 0, REG_PKT_THRESHOLD, 32'h0, "write address first");
+    repeat (3)
+      @(posedge axi_clk);
+    axi_present(0, 1, 12'h0, 32'h333, "write data last");
+    axi_wait_response("write address first", response);
+    if (response !== 2'b00)
+      fail($sformatf("write with its address first answered %b", response));
+    expect_register(REG_PKT_THRESHOLD, 32'h333, "write address first");
+    axi_present(0, 1, 12'h0, 32'h444, "write data first");
+    repeat (3)
+      @(posedge axi_clk);
+    axi_present(1, 0, REG_PKT_THRESHOLD, 32'h0, "write address last");
+    axi_wait_response("write data first", response);
+    if (response !== 2'b00)
+      fail($sformatf("write with its data first answered %b", response));
+    expect_register(REG_PKT_THRESHOLD, 32'h444, "write data first");
+
+    // read data waits unchanged while rready is low, across a write to the register it came from
+    s_axi_rready = 0;
+    @(negedge clk);
+    s_axi_arvalid = 1;
+    s_axi_araddr = REG_PKT_THRESHOLD;
+    do
+      @(posedge axi_clk);
+    while (!s_axi_arready);
+    @(negedge clk);
+    s_axi_arvalid = 0;
+    write_register(REG_PKT_THRESHOLD, 32'h555);
+    repeat (2) begin
+      @(posedge axi_clk);
+      if (s_axi_rvalid !== 1'b1 || s_axi_rdata !== 32'h444 || s_axi_rresp !== 2'b00)
+        fail($sformatf("held read response: rvalid %b rdata %08h rresp %b, expected 1, 444 and 00", s_axi_rvalid,
+                       s_axi_rdata, s_axi_rresp));
+    end
+    @(negedge clk);
+    s_axi_rready = 1;
+    expect_register(REG_PKT_THRESHOLD, 32'h555, "after the held read");
+
     // a drop counter clear against drops in every cycle
     set_thresholds(1024, 1048576);
     base = random_key();
@@ -1406,6 +1736,39 @@ module efd_tb;
     if (!matched)
       fail($sformatf("DROP_COUNT0 reads %0d after a clear in traffic, outside the drops after the clear",
                      data));
+
+    // every CONTROL bit lies in byte 0, so a write without wstrb[0] does nothing
+    priority_queue.push_back(make_packet(key_flow(3, random_key()), 1));
+    drain_traffic_manager();
+    for (int p = 0; p < STAGES; p++)
+      read_register(REG_DROP_COUNT0 + 12'(4 * p), drops_before[p]);
+    if (drops_before[0] == 0 || drops_before[1] == 0 || sb.notice_errors == 0 || !sb.errors_exact)
+      fail("no drops or notice errors to clear before the CONTROL strobe writes");
+    axi_write(REG_CONTROL, 32'h7, 4'b1110, response, aborted);
+    if (response !== 2'b00)
+      fail($sformatf("CONTROL write without byte 0: response %b", response));
+    repeat (8)
+      @(posedge clk);
+    if (desc_ready !== 4'hF || deq_ready !== 2'b11)
+      fail("CONTROL write without byte 0 started a flow clear");
+    expect_register(REG_STATUS, 1, "CONTROL write without byte 0");
+    expect_register(REG_NOTICE_ERRORS, 32'(sb.notice_errors), "CONTROL write without byte 0");
+    for (int p = 0; p < STAGES; p++)
+      expect_register(REG_DROP_COUNT0 + 12'(4 * p), drops_before[p], "CONTROL write without byte 0");
+    axi_write(REG_CONTROL, 32'hFFFF_FF02, 4'b0001, response, aborted);
+    repeat (8)
+      @(posedge clk);
+    expect_register(REG_NOTICE_ERRORS, 0, "error clear by byte 0 alone");
+    for (int p = 0; p < STAGES; p++)
+      expect_register(REG_DROP_COUNT0 + 12'(4 * p), drops_before[p], "error clear by byte 0 alone");
+    sb.notice_errors = 0;
+    axi_write(REG_CONTROL, 32'h0000_0001, 4'b0001, response, aborted);
+    repeat (8)
+      @(posedge clk);
+    for (int p = 0; p < STAGES; p++)
+      expect_register(REG_DROP_COUNT0 + 12'(4 * p), 0, "drop clear by byte 0 alone");
+    for (int p = 0; p < STAGES; p++)
+      sb.drops[p] = 0;
     clear_counters(1, 1);
     check_counters("after a clear with no traffic");
 
@@ -1416,11 +1779,11 @@ module efd_tb;
     for (int i = 0; i < 5; i++)
       push_descriptor(1, count_key, 100);
     wait_lanes_empty();
+    flush_traffic_manager();
     write_register(REG_CONTROL, 32'h4);
     read_register(REG_STATUS, data);
     if (data[2] !== 1'b1)
       fail($sformatf("STATUS %08h during a flow clear", data));
-    flush_traffic_manager();
     wait_ready("flow clear", 2000);
     sb.reset_flows();
     traffic_manager_on = 1;
@@ -1434,6 +1797,7 @@ module efd_tb;
   task automatic run_bist_to_end(input string what, output int cycles);
     bit [MACROS-1:0] fail_bits;
     bit [4:0] done_bits;
+    int later_cycles;
     longint start_edge;
     start_edge = edge_number;
     do begin
@@ -1445,6 +1809,10 @@ module efd_tb;
       fail($sformatf("%s: BIST done bits %b after %0d cycles", what, done_bits, edge_number - start_edge));
     if (fail_bits != 0)
       fail($sformatf("%s: BIST fail bits %h", what, fail_bits));
+    read_bist_status(fail_bits, done_bits, later_cycles);
+    if (later_cycles != cycles)
+      fail($sformatf("%s: BIST cycle count moved from %0d to %0d after the engines were done", what, cycles,
+                     later_cycles));
     for (int k = 0; k < STAGES; k++)
       for (int m = 0; m < NUM_BANKS; m++)
         $display("%s: BIST partition %0d macro %0d %s", what, k, m,
@@ -1556,6 +1924,57 @@ module efd_tb;
     clear_counters(1, 1);
   endtask
 
+  // keys in the banks of the base key, with rows that differ in every stage
+  function automatic void draw_batch(bit [103:0] base, bit [103:0] spread [16], output bit [103:0] keys [LANES]);
+    bit distinct;
+    do begin
+      for (int k = 0; k < LANES; k++) begin
+        keys[k] = base;
+        foreach (spread[i])
+          if ($urandom_range(0, 1))
+            keys[k] ^= spread[i];
+      end
+      distinct = 1;
+      for (int p = 0; p < STAGES; p++)
+        for (int k = 1; k < LANES; k++)
+          for (int other = 0; other < k; other++)
+            if (row_of(stage_hash(hash_key(keys[k]), p)) == row_of(stage_hash(hash_key(keys[other]), p)))
+              distinct = 0;
+    end while (!distinct);
+  endfunction
+
+  // Four new entries in the banks of the base key, then one update a cycle that merges into the last of them,
+  // from a different lane each time. A batch starts every four cycles, when the queue holds only its head.
+  task automatic run_bank_batches(input bit [103:0] base, input bit [103:0] spread [16], input int bank,
+                                  input int head, input int batches);
+    bit [103:0] keys [LANES];
+    int length;
+    int singles;
+
+    // single updates move the head of partition 0 to the given place, and those of the others alike, and the
+    // pause restarts the busy count
+    singles = (head - sb.q_head[0][bank] + QUEUE_DEPTH) % QUEUE_DEPTH;
+    for (int i = 0; i < singles; i++)
+      push_descriptor(0, base, 100);
+    push_idle(0, 8);
+    for (int k = 1; k < LANES; k++)
+      push_idle(k, singles + 8);
+
+    for (int batch = 0; batch < batches; batch++) begin
+      draw_batch(base, spread, keys);
+      length = $urandom_range(0, 1) ? 2100 : 400;
+      for (int k = 0; k < LANES; k++)
+        push_descriptor(k, keys[k], length);
+      for (int age = 1; age < LANES; age++)
+        for (int k = 0; k < LANES; k++)
+          if ((batch + age) % LANES == k)
+            push_descriptor(k, keys[LANES - 1], length);
+          else
+            push_idle(k, 1);
+    end
+    wait_lanes_empty();
+  endtask
+
   // directed cases
   task automatic run_directed();
     bit [103:0] key;
@@ -1571,7 +1990,17 @@ module efd_tb;
     longint notice_edge;
     longint drops_before;
     longint low_edges [$];
-    cycle_limit = 40000;
+    longint overtaken_before;
+    bit [31:0] errors_before;
+    bit [103:0] lane_keys [LANES];
+    bit [103:0] entry_keys [32];
+    bit [103:0] waiting_keys [8];
+    bit [103:0] spread [16];
+    bit [103:0] stale_keys [STAGES * NUM_BANKS];
+    bit [103:0] flood_key;
+    bit [ROWS-1:0] rows_taken;
+    bit [103:0] fold_keys [16];
+    cycle_limit = 60000;
 
     // back-to-back updates to one bucket from one lane, then merged from three, then one more on a fresh lane
     set_thresholds(199, 32'hFFFFFFFF);
@@ -1616,7 +2045,7 @@ module efd_tb;
     // a notice that finds zero
     key = random_key();
     flow = key_flow(2, key);
-    priority_queue.push_back(flow);
+    priority_queue.push_back(make_packet(flow, 1));
     drain_traffic_manager();
     if (sb.notice_errors != 1)
       fail("scoreboard did not count the notice that found zero");
@@ -1661,7 +2090,7 @@ module efd_tb;
     repeat (40)
       @(posedge clk);
     traffic_manager_on = 1;
-    notice_rate = 1;
+    notice_ports = 2'b01;
     while (priority_queue.size() > 0 || notice_holding != 0)
       @(posedge clk);
     notice_edge = last_notice_edge;
@@ -1670,7 +2099,7 @@ module efd_tb;
       if (desc_ready[0] !== 1'b1)
         low_edges.push_back(edge_number);
     end
-    notice_rate = 2;
+    notice_ports = 2'b11;
     if (low_edges.size() != 1)
       fail($sformatf("desc_ready[0] fell %0d times while a notice starved, expected once", low_edges.size()));
     else if (low_edges[0] - notice_edge < 128 || low_edges[0] - notice_edge > 160)
@@ -1700,6 +2129,243 @@ module efd_tb;
     else
       $display("forced scrubs: %0d drops in 1400 cycles", sb.stat_drops - drops_before);
     drain_traffic_manager();
+
+    // every length bit of every lane reaches the byte counts
+    set_thresholds(24'hFF_FFFF, 16382);
+    for (int k = 0; k < LANES; k++) begin
+      lane_keys[k] = fresh_key(k, '0, '0);
+      push_descriptor(k, lane_keys[k], 16383);
+    end
+    wait_lanes_empty();
+    for (int k = 0; k < LANES; k++)
+      expect_decision(key_flow(k, lane_keys[k]), 1, "one packet of 16383 bytes over 16382");
+    set_thresholds(24'hFF_FFFF, 0);
+    for (int k = 0; k < LANES; k++) begin
+      lane_keys[k] = fresh_key(k, '0, '0);
+      push_descriptor(k, lane_keys[k], 0);
+    end
+    wait_lanes_empty();
+    for (int k = 0; k < LANES; k++)
+      expect_decision(key_flow(k, lane_keys[k]), 0, "one packet of 0 bytes against a threshold of 0");
+
+    // a bulk entry in every flow-state macro and entry position keeps its recent tag, with no update dropped
+    set_thresholds(0, 32'hFFFFFFFF);
+    mask = '0;
+    mask[73] = 1'b1;
+    mask[65:64] = 2'b11;
+    target = '0;
+    for (int k = 0; k < LANES; k++)
+      for (int i = 0; i < 8; i++) begin
+        target[73] = i[2];
+        target[65:64] = i[1:0];
+        entry_keys[8 * k + i] = fresh_key(k, mask, target);
+        push_descriptor(k, entry_keys[8 * k + i], 100);
+        push_idle(k, 3);
+      end
+    wait_lanes_empty();
+    for (int i = 0; i < 32; i++)
+      expect_decision(key_flow(i / 8, entry_keys[i]), 1, "first heavy decision of a flow");
+    set_thresholds(1000, 32'hFFFFFFFF);
+    for (int i = 0; i < 32; i++) begin
+      push_descriptor(i / 8, entry_keys[i], 100);
+      push_idle(i / 8, 3);
+    end
+    wait_lanes_empty();
+    for (int i = 0; i < 32; i++)
+      expect_decision(key_flow(i / 8, entry_keys[i]), 1, "bulk entry with a recent tag");
+    drain_traffic_manager();
+
+    // eight notices from port 1 alone wait for a macro that its lane reads every cycle
+    set_thresholds(1000, 32'hFFFFFFFF);
+    mask = '0;
+    mask[73:66] = 8'hFF;
+    target = '0;
+    traffic_manager_on = 0;
+    for (int i = 0; i < 8; i++) begin
+      target[73:66] = 8'(32 + i);
+      waiting_keys[i] = fresh_key(0, mask, target);
+      push_descriptor(0, waiting_keys[i], 100);
+    end
+    wait_lanes_empty();
+    set_thresholds(0, 32'hFFFFFFFF);
+    foreach (rotation[i]) begin
+      target[73:66] = 8'(i);
+      rotation[i] = fresh_key(0, mask, target);
+    end
+    for (int i = 0; i < 400; i++)
+      push_descriptor(0, rotation[i % 8], 100);
+    repeat (40)
+      @(posedge clk);
+    notice_ports = 2'b10;
+    traffic_manager_on = 1;
+    wait_lanes_empty();
+    drain_traffic_manager();
+    notice_ports = 2'b11;
+    check_counters("notices waiting from port 1");
+    for (int i = 0; i < 8; i++)
+      push_descriptor(0, waiting_keys[i], 100);
+    wait_lanes_empty();
+    for (int i = 0; i < 8; i++)
+      expect_decision(key_flow(0, waiting_keys[i]), 1, "entry after its notice waited");
+
+    // notices meet decisions on their own row in every flow-state macro
+    set_thresholds(1000, 32'hFFFFFFFF);
+    mask = '0;
+    mask[73:64] = '1;
+    for (int side = 0; side < 2; side++) begin
+      traffic_manager_on = 0;
+      for (int k = 0; k < LANES; k++)
+        for (int e = 0; e < 4; e++) begin
+          target[73:64] = {1'(side), 7'd50, 2'(e)};
+          fold_keys[4 * k + e] = fresh_key(k, mask, target);
+        end
+      for (int k = 0; k < LANES; k++)
+        for (int i = 0; i < 3; i++)
+          push_descriptor(k, fold_keys[4 * k], 100);
+      wait_lanes_empty();
+      for (int k = 0; k < LANES; k++)
+        for (int i = 0; i < 24; i++) begin
+          push_descriptor(k, fold_keys[4 * k + 1 + i % 3], 100);
+          push_idle(k, 1);
+        end
+      repeat (LATENCY)
+        @(posedge clk);
+      traffic_manager_on = 1;
+      wait_lanes_empty();
+      drain_traffic_manager();
+    end
+    check_counters("notices folded into decisions on their row");
+
+    // keys held to one bank in every stage, spread over its rows
+    mask = '0;
+    for (int p = 0; p < STAGES; p++)
+      mask[16*p + 12 +: 4] = 4'hF;
+    foreach (spread[i])
+      spread[i] = key_like(mask, '0);
+
+    // in every stage and bank, a bucket of the last epoch is cleared, though its updates since were dropped
+    set_epoch_length(2048, 32);
+    set_thresholds(8, 32'hFFFFFFFF);
+    for (int p = 0; p < STAGES; p++)
+      for (int bank = 0; bank < NUM_BANKS; bank++) begin
+        mask = '0;
+        mask[16*p + 12 +: 4] = 4'hF;
+        target = '0;
+        target[16*p + 12 +: 4] = 4'(bank_top_bits(bank));
+        stale_keys[NUM_BANKS * p + bank] = fresh_key(1, mask, target);
+      end
+    wait_epoch_offset(40);
+    foreach (stale_keys[i])
+      for (int n = 0; n < 10; n++)
+        push_descriptor(0, stale_keys[i], 100);
+    wait_lanes_empty();
+    wait_epoch_offset(40);
+    for (int p = 0; p < STAGES; p++)
+      for (int bank = 0; bank < NUM_BANKS; bank++) begin
+        key = stale_keys[NUM_BANKS * p + bank];
+        mask = '0;
+        mask[16*p + 12 +: 4] = 4'hF;
+        target = '0;
+        target[16*p + 12 +: 4] = 4'(bank_top_bits(bank));
+        // lane 3 takes a place last, and new rows in the lanes before it fill the queue, so that the key's
+        // updates of this stage are dropped once its first entry holds four
+        rows_taken = '0;
+        rows_taken[row_of(stage_hash(hash_key(key), p))] = 1'b1;
+        for (int n = 0; n < 10; n++) begin
+          for (int j = 0; j < 3; j++) begin
+            do
+              flood_key = key_like(mask, target);
+            while (rows_taken[row_of(stage_hash(hash_key(flood_key), p))]);
+            rows_taken[row_of(stage_hash(hash_key(flood_key), p))] = 1'b1;
+            push_descriptor(j, flood_key, 100);
+          end
+          push_descriptor(3, key, 100);
+        end
+        wait_lanes_empty();
+        send_and_wait(1, key, 100);
+      end
+
+    // in every bank, an update waits up to three cycles and merges from every lane at every age, in every slot
+    set_thresholds(24'hFF_FFFF, 2000);
+    wait_epoch_offset(40);
+    for (int bank = 0; bank < NUM_BANKS; bank++) begin
+      mask = '0;
+      target = '0;
+      for (int p = 0; p < STAGES; p++) begin
+        mask[16*p + 12 +: 4] = 4'hF;
+        target[16*p + 12 +: 4] = 4'(bank_top_bits(bank));
+      end
+      base = key_like(mask, target);
+      for (int head = 0; head < QUEUE_DEPTH; head++)
+        run_bank_batches(base, spread, bank, head, 8);
+    end
+    drain_traffic_manager();
+    check_counters("merges in every bank");
+
+    // in every bank, a forced scrub meets four new entries, at each place of the queue head
+    set_epoch_length(32'hFFFF_FFFF, 0);
+    set_thresholds(0, 32'hFFFFFFFF);
+    for (int bank = 0; bank < NUM_BANKS; bank++) begin
+      mask = '0;
+      target = '0;
+      for (int p = 0; p < STAGES; p++) begin
+        mask[16*p + 12 +: 4] = 4'hF;
+        target[16*p + 12 +: 4] = 4'(bank_top_bits(bank));
+      end
+      base = key_like(mask, target);
+      for (int head = 0; head < QUEUE_DEPTH; head++)
+        run_bank_batches(base, spread, bank, head, 65);
+    end
+    drain_traffic_manager();
+    check_counters("forced scrubs in every bank");
+
+    // a flow clear returns a demoted flow to priority while its bulk packet is still queued
+    set_thresholds(6, 32'hFFFFFFFF);
+    key = random_key();
+    flow = key_flow(2, key);
+    for (int i = 0; i < 8; i++)
+      push_descriptor(2, key, 100);
+    wait_lanes_empty();
+    drain_traffic_manager();
+    bulk_paused = 1;
+    send_and_wait(2, key, 100);
+    expect_decision(flow, 1, "flow demoted before a flow clear");
+    overtaken_before = overtaken;
+    flow_clear(1);
+    set_thresholds(1000, 32'hFFFFFFFF);
+    send_and_wait(2, key, 100);
+    expect_decision(flow, 0, "demoted flow after a flow clear");
+    drain_traffic_manager();
+    if (overtaken != overtaken_before + 1)
+      fail($sformatf("%0d bulk packets overtaken after the flow clear, expected 1", overtaken - overtaken_before));
+    bulk_paused = 0;
+
+    // a flow clear written 14, 10, 6 and 1 cycles after a descriptor, so that their notices find count 0
+    read_register(REG_NOTICE_ERRORS, errors_before);
+    traffic_manager_on = 0;
+    clear_rule_waived = 1;
+    @(negedge clk);
+    while (axi_clk !== 1'b0)
+      @(negedge clk);
+    @(posedge clk);
+    for (int k = 0; k < LANES; k++) begin
+      push_idle(k, k == LANES - 1 ? 13 : 4 * k);
+      push_descriptor(k, random_key(), 100);
+    end
+    repeat (13)
+      @(posedge clk);
+    write_register(REG_CONTROL, 32'h4);
+    wait_ready("flow clear with decisions in flight", 2000);
+    sb.reset_flows();
+    clear_rule_waived = 0;
+    for (int k = 0; k < LANES; k++)
+      if (clear_edge - lane_accept_edge[k] < 1 || clear_edge - lane_accept_edge[k] >= CLEAR_QUIET_CYCLES)
+        fail($sformatf("lane %0d: descriptor accepted %0d cycles before the flow clear, outside 1 to %0d", k,
+                       clear_edge - lane_accept_edge[k], CLEAR_QUIET_CYCLES - 1));
+    $display("flow clear %0d to %0d cycles after the last descriptors", clear_edge - lane_accept_edge[LANES - 1],
+             clear_edge - lane_accept_edge[0]);
+    drain_traffic_manager();
+    expect_register(REG_NOTICE_ERRORS, errors_before + LANES, "notices of decisions in flight at a flow clear");
   endtask
 
   // a line is held until every lane and port in it has been accepted
