@@ -14,7 +14,8 @@ TOP_SDC ?= $(PROJECT_ROOT)/sdc/efd_top.sdc
 TOP_RTL := $(addprefix $(PROJECT_ROOT)/rtl/,efd_sync.v efd_reset_sync.v efd_clock_gate.v efd_sram.v efd_mbist.v \
   efd_hash.v efd_epoch.v efd_tap.v efd_axi_regs.v efd_flow_notice.v efd_flow_pipe.v efd_flow_table.v efd_top.v)
 
-.PHONY: efd_top-synth efd_top-floorplan efd_top-place efd_top-def efd_top-report efd_top-ir efd_top-image
+.PHONY: efd_top-synth efd_top-floorplan efd_top-place efd_top-def efd_top-report efd_top-ir efd_top-image \
+  efd_top-cts efd_top-route efd_top-eco efd_top-final efd_top-clock-report
 
 # the partition's abstract and timing views come from its own flow
 PART_VIEW_FILES := $(addprefix $(PART_VIEWS)/,efd_part.lef efd_part_slow.lib efd_part_typical.lib efd_part_fast.lib)
@@ -48,12 +49,13 @@ $(TOP_RESULTS)/1_2_yosys.sdc: $(TOP_SDC)
 	@cmp -s $< $@ || { cp $< $@; rm -f $(TOP_RESULTS)/1_synth.odb; }
 
 TOP_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(TOP_CONFIG) \
-  WORK_HOME=$(TOP_WORK) PART_VIEWS=$(PART_VIEWS) $(ORFS_TOOL_ARGS) \
+  WORK_HOME=$(TOP_WORK) PART_VIEWS=$(PART_VIEWS) $(ORFS_TOOL_ARGS) $(TOP_TOOL_ARGS) \
   -o $(TOP_RESULTS)/1_2_yosys.v -o $(TOP_RESULTS)/1_2_yosys.sdc
 
 TOP_FLOORPLAN_INPUTS := $(TOP_CONFIG) $(addprefix $(PROJECT_ROOT)/flow/,efd_top/floorplan.tcl efd_top/pins.tcl \
-  efd_top/pdn.tcl scripts/scan_swap.tcl) $(PART_VIEWS)/efd_part.lef $(PROJECT_ROOT)/tools/flow.mk
-TOP_PLACE_INPUTS := $(addprefix $(PROJECT_ROOT)/flow/efd_top/,regions.tcl enqueue_routing.tcl scan_stitch.tcl) $(PART_VIEW_FILES)
+  efd_top/pdn.tcl efd_top/fastroute.tcl scripts/scan_swap.tcl) $(PART_VIEWS)/efd_part.lef $(PROJECT_ROOT)/tools/flow.mk
+TOP_PLACE_INPUTS := $(addprefix $(PROJECT_ROOT)/flow/efd_top/,regions.tcl enqueue_routing.tcl scan_stitch.tcl \
+  cell_padding.tcl) $(PART_VIEW_FILES)
 
 $(TOP_STAMPS)/floorplan.sha: FORCE $(PART_VIEWS)/efd_part.lef
 	$(call content_stamp,$(TOP_FLOORPLAN_INPUTS),$(FLOW_HOME),rm -f $(TOP_RESULTS)/2_1_floorplan.odb;)
@@ -101,3 +103,79 @@ efd_top-def: $(TOP_BUILD)/placed.def
 efd_top-report: $(TOP_BUILD)/place_report.txt
 efd_top-ir: $(TOP_BUILD)/ir_report.txt
 efd_top-image: $(TOP_BUILD)/placed.png
+
+# clock tree and the repair behind it
+TOP_CTS_INPUTS := $(addprefix $(PROJECT_ROOT)/flow/,efd_top/pre_cts.tcl efd_top/cts.tcl efd_top/constraints.tcl \
+  efd_top/clock_balance.tcl efd_top/cell_padding.tcl scripts/macro_clock_attach.tcl) $(TOP_SDC)
+
+$(TOP_STAMPS)/cts.sha: FORCE
+	$(call content_stamp,$(TOP_CTS_INPUTS),,rm -f $(TOP_RESULTS)/4_1_cts.odb;)
+
+$(TOP_RESULTS)/4_cts.odb: $(TOP_RESULTS)/3_place.odb $(TOP_STAMPS)/cts.sha
+	$(TOP_ORFS) $@ $(TOP_RESULTS)/4_cts.sdc
+
+efd_top-cts: $(TOP_RESULTS)/4_cts.odb
+
+# global route with its repair, detailed route and filler cells
+TOP_ROUTE_INPUTS := $(addprefix $(PROJECT_ROOT)/flow/efd_top/,global_route.tcl cell_padding.tcl detail_route.tcl \
+  detail_route_done.tcl)
+
+$(TOP_STAMPS)/route.sha: FORCE
+	$(call content_stamp,$(TOP_ROUTE_INPUTS),$(TOP_TOOL_ARGS),rm -f $(TOP_RESULTS)/5_1_grt.odb;)
+
+$(TOP_RESULTS)/5_3_fillcell.odb: $(TOP_RESULTS)/4_cts.odb $(TOP_STAMPS)/route.sha
+	$(TOP_ORFS) $@ $(TOP_RESULTS)/5_1_grt.sdc
+
+efd_top-route: $(TOP_RESULTS)/5_3_fillcell.odb
+
+# repair of what routing leaves, on the routed database; it writes the database that the final stage reads
+TOP_ECO_INPUTS := $(addprefix $(PROJECT_ROOT)/flow/efd_top/,eco.tcl constraints.tcl cell_padding.tcl detail_route.tcl \
+  detail_route_done.tcl)
+
+$(TOP_STAMPS)/eco.sha: FORCE
+	$(call content_stamp,$(TOP_ECO_INPUTS),,rm -f $(TOP_RESULTS)/5_route.odb;)
+
+$(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_3_fillcell.odb $(TOP_STAMPS)/eco.sha
+	rm -f $@
+	$(TOP_ORFS) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/efd_top/eco.tcl RUN_LOG_NAME_STEM=5_4_eco > /dev/null
+	@test -f $@ || { tail -20 $(TOP_WORK)/logs/asap7/efd_top/base/5_4_eco.log; exit 1; }
+
+efd_top-eco: $(TOP_RESULTS)/5_route.odb
+
+# final database, its DEF, parasitics and GDS with the partition's layout in each instance
+TOP_FINAL_INPUTS := $(addprefix $(PROJECT_ROOT)/flow/efd_top/,final_rc.tcl final_report.tcl)
+
+$(TOP_STAMPS)/final.sha: FORCE
+	$(call content_stamp,$(TOP_FINAL_INPUTS),,rm -f $(TOP_RESULTS)/6_final.odb;)
+
+$(TOP_RESULTS)/6_final.odb: $(TOP_RESULTS)/5_route.odb $(TOP_STAMPS)/final.sha
+	rm -f $@
+	$(TOP_ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report > /dev/null
+	@test -f $@ || { tail -20 $(TOP_WORK)/logs/asap7/efd_top/base/6_report.log; exit 1; }
+
+$(TOP_RESULTS)/6_final.gds: $(TOP_RESULTS)/6_final.odb $(PART_BUILD)/final.gds
+	$(TOP_ORFS) do-gds > /dev/null
+
+$(TOP_BUILD)/final.def: $(TOP_RESULTS)/6_final.odb
+	cp $(TOP_RESULTS)/6_final.def $@
+
+$(TOP_BUILD)/final.gds: $(TOP_RESULTS)/6_final.gds
+	cp $< $@
+
+$(TOP_BUILD)/final.png: $(TOP_BUILD)/final.def $(PROJECT_ROOT)/flow/scripts/layout_image.tcl
+	LEFS="$(TOP_SYNTH_LEFS)" DEF=$< IMAGE=$@ QT_QPA_PLATFORM=offscreen openroad -exit -no_init \
+	  $(PROJECT_ROOT)/flow/scripts/layout_image.tcl > $(TOP_BUILD)/final_image.log 2>&1 || \
+	{ tail -20 $(TOP_BUILD)/final_image.log; exit 1; }
+
+efd_top-final: $(TOP_BUILD)/final.def $(TOP_BUILD)/final.gds $(TOP_BUILD)/final.png
+
+# latency and skew of the routed trees, one session a corner
+$(TOP_BUILD)/clock_report.txt: $(TOP_RESULTS)/6_final.odb $(PROJECT_ROOT)/flow/efd_top/clock_report.tcl $(TOP_SDC) $(PART_VIEW_FILES)
+	rm -f $@
+	$(foreach corner,$(PART_CORNERS), \
+	CLOCK_CORNER=$(corner) CLOCK_LIBS="$(PART_LIBS_$(corner)) $(PART_VIEWS)/efd_part_$(corner).lib" CLOCK_DB=$< \
+	CLOCK_SPEF=$(TOP_RESULTS)/6_final.spef CLOCK_SDC=$(TOP_SDC) CLOCK_REPORT=$@ PLATFORM_DIR=$(ASAP7_DIR) \
+	$(PNR_RUN) $(PROJECT_ROOT)/flow/efd_top/clock_report.tcl > $(TOP_BUILD)/clock_$(corner).log 2>&1 || \
+	{ tail -20 $(TOP_BUILD)/clock_$(corner).log; exit 1; };)
+
+efd_top-clock-report: $(TOP_BUILD)/clock_report.txt

@@ -1,6 +1,7 @@
-EFD_TOP_FLOW := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
-EFD_SCRIPTS := $(abspath $(EFD_TOP_FLOW)/../scripts)
+export EFD_TOP_FLOW := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+export EFD_SCRIPTS := $(abspath $(EFD_TOP_FLOW)/../scripts)
 PART_VIEWS ?= $(abspath $(EFD_TOP_FLOW)/../../build/efd_part/views)
+PART_GDS ?= $(abspath $(EFD_TOP_FLOW)/../../build/efd_part/final.gds)
 
 export DESIGN_NAME = efd_top
 export PLATFORM = asap7
@@ -50,7 +51,8 @@ export SCAN_EXCLUDE = u_tap.* u_sync_bist_status.* u_reset_sync_core.* u_reset_s
 
 # power grid: width, spacing, pitch and offset of the strap pairs
 export PDN_TCL = $(EFD_TOP_FLOW)/pdn.tcl
-export PDN_M3_STRAPS = 0.162 0.072 2.7 0.3
+# The M3 straps are narrow, since the cells beneath them reach their pins by the M3 tracks beside them.
+export PDN_M3_STRAPS = 0.09 0.072 2.7 0.3
 export PDN_MACRO_M5_STRAPS = 0.12 0.072 2.7 1.0
 export PDN_M6_STRAPS = 0.288 0.096 2.7 0.513
 export PDN_M7_STRAPS = 0.544 0.192 5.4 2.0
@@ -60,15 +62,47 @@ export PDN_M9_STRAPS = 2.0 1.0 6.0 1.0
 # routing: signals up to M7, M8 and M9 carry power only
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
+export FASTROUTE_TCL = $(EFD_TOP_FLOW)/fastroute.tcl
 
 # placement: the update registers in a band at the centre, chains stitched after global placement
 export PLACE_DENSITY = 0.55
+# a site beside every cell leaves M2 room to reach the pins under the spine's M3 straps
+export CELL_PAD_IN_SITES_GLOBAL_PLACEMENT = 1
+export CELL_PAD_IN_SITES_DETAIL_PLACEMENT = 1
+export PRE_DETAIL_PLACE_TCL = $(EFD_TOP_FLOW)/cell_padding.tcl
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
-export UPDATE_BAND_DENSITY = 0.5
+export UPDATE_BAND_DENSITY = 0.4
 export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(EFD_TOP_FLOW)/regions.tcl
 export POST_GLOBAL_PLACE_TCL = $(EFD_TOP_FLOW)/scan_stitch.tcl
 
 # enqueue bits over a partition stay on M7, for the repairs as for the router
 export PRE_GLOBAL_PLACE_TCL = $(EFD_TOP_FLOW)/enqueue_routing.tcl
 export PRE_RESIZE_TCL = $(EFD_TOP_FLOW)/enqueue_routing.tcl
+
+# clock tree: the flow-state memories' clock pins hang on the register tree, the partitions are sinks with
+# the insertion delay of their views, and timing is repaired only once the constraints have been read again
+# against the built tree
+# The tree is built of buffers alone, since the memory pins are hung on it by following its buffers.
+export PRE_CTS_TCL = $(EFD_TOP_FLOW)/pre_cts.tcl
+export POST_CTS_TCL = $(EFD_TOP_FLOW)/cts.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export CTS_BUF_LIST = BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L
+export EFD_TOP_SDC ?= $(abspath $(EFD_TOP_FLOW)/../../sdc/efd_top.sdc)
+
+# repair, at the slow corner for setup and at both for hold
+export SETUP_SLACK_MARGIN = 0
+export HOLD_SLACK_MARGIN = 10
+
+# global route, with more rounds against the last few tracks of overflow
+export PRE_GLOBAL_ROUTE_TCL = $(EFD_TOP_FLOW)/global_route.tcl
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 100 -verbose
+
+# detailed route: M5 beside the memory pins is closed while it runs
+export PRE_DETAIL_ROUTE_TCL = $(EFD_TOP_FLOW)/detail_route.tcl
+export POST_DETAIL_ROUTE_TCL = $(EFD_TOP_FLOW)/detail_route_done.tcl
+
+# final: the partition's routed layout goes into the merged GDS, and the report reads each corner's wires
+export ADDITIONAL_GDS = $(PART_GDS)
+export PRE_FINAL_REPORT_TCL = $(EFD_TOP_FLOW)/final_rc.tcl
+export POST_FINAL_REPORT_TCL = $(EFD_TOP_FLOW)/final_report.tcl

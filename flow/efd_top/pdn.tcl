@@ -21,7 +21,8 @@ add_pdn_stripe -grid core -layer M7 -width $m7_width -spacing $m7_spacing -pitch
 add_pdn_stripe -grid core -layer M8 -width $m8_width -spacing $m8_spacing -pitch $m8_pitch -offset $m8_offset
 add_pdn_stripe -grid core -layer M9 -width $m9_width -spacing $m9_spacing -pitch $m9_pitch -offset $m9_offset
 add_pdn_connect -grid core -layers {M1 M2}
-add_pdn_connect -grid core -layers {M2 M3}
+# two cuts a rail, not four, leave M2 beside the straps to the pins of the cells beneath
+add_pdn_connect -grid core -layers {M2 M3} -max_columns 2
 add_pdn_connect -grid core -layers {M3 M6}
 
 # cut pitches above M6 keep the vias to the spacing that the rule deck asks
@@ -30,6 +31,8 @@ add_pdn_connect -grid core -layers {M7 M8} -cut_pitch 0.078
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # partitions: their M6 supply pins join the M7 straps that cross them
+# The halo keeps the spine's M3 and M6 straps and their via stacks off the partition edges, since the
+# partition's obstruction reaches its outline.
 set partition_masters {}
 set macro_masters {}
 foreach inst [[ord::get_db_block] getInsts] {
@@ -43,7 +46,7 @@ foreach inst [[ord::get_db_block] getInsts] {
     lappend macro_masters [$master getName]
   }
 }
-define_pdn_grid -name partitions -voltage_domains CORE -macro -cells [lsort -unique $partition_masters]
+define_pdn_grid -name partitions -voltage_domains CORE -macro -cells [lsort -unique $partition_masters] -halo 0.5
 add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch 0.078
 
 # flow-state macros: M4 supply pins across the body, joined by M5 straps of their own up to the M6 straps

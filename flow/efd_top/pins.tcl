@@ -51,7 +51,9 @@ foreach inst [dict values $partitions] {
 set tech [[ord::get_db] getTech]
 lassign $::env(PDN_M7_STRAPS) m7_width m7_spacing m7_pitch m7_offset
 set pin_layers {}
-foreach {layer straps} [list M5 {} M7 [list [expr {2 * $m7_width + $m7_spacing}] $m7_pitch $m7_offset]] {
+# the grid's offset places the centre of the first strap of a pair
+set m7_start [expr {$m7_offset - $m7_width / 2.0}]
+foreach {layer straps} [list M5 {} M7 [list [expr {2 * $m7_width + $m7_spacing}] $m7_pitch $m7_start]] {
   lassign [[$block findTrackGrid [$tech findLayer $layer]] getGridPatternX 0] origin count step
   dict set pin_layers $layer [list [expr {double($origin) / $dbu}] [expr {double($step) / $dbu}] $straps]
 }
@@ -60,7 +62,8 @@ foreach {layer straps} [list M5 {} M7 [list [expr {2 * $m7_width + $m7_spacing}]
 proc free_tracks {layer from to} {
   global pin_layers
   lassign [dict get $pin_layers $layer] origin step straps
-  set clearance 0.08
+  # a wire beside a 0.544 um strap needs 0.072 um, by the wide-metal row of the spacing table
+  set clearance 0.12
   set tracks {}
   set first [expr {int(ceil(($from - $origin) / $step))}]
   for {set index $first} {$origin + $index * $step <= $to} {incr index} {
