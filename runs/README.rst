@@ -12,6 +12,9 @@ partition, 6 banks     placement  +1.1        0            +2.6       not run   
 top                    placement  -24.8       -63.3        +2.4       not run   -      6,494 cells    top_place
 partition, 6 banks     sign-off   +24.1       0            -43.7      0         0      4,333 cells    part_route_signoff
 partition, scan fixed  sign-off   +22.5       0            +9.0       0         0      4,420 cells    part_route_signoff
+top                    route      +16.5 (GR)  0 (GR)       not read   2 tracks  13     not read       top_route
 =====================  =========  ==========  ===========  =========  ========  =====  =============  ==========
+
+Figures marked (GR) are the flow's own report after global route, not sign-off's.
 
 Trial synthesis at 6, 8 and 12 banks, which set the bank count, is recorded in trial_synthesis.

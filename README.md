@@ -17,13 +17,15 @@ doc/design_review.rst.
 
 The design is **not signed off**. The partition `efd_part` passes every check of the sign-off command in all four
 modes except mutants, which stay open in signoff/pending (22 of 30 caught, 26 needed). The top `efd_top` is placed
-on its designed floorplan and its routing is under way; its checks that need a routed layout stand in
-signoff/pending. The figures below come from the partition's whole sign-off run at commit 4d4976e
+on its designed floorplan and globally routed (setup +16.5 ps by the flow's own report, an overflow of two
+tracks), but its detailed route has not converged (13 router violations on M2 at the centre of the spine,
+runs/top_route.rst), so it has no final layout, GDS or sign-off run; every check that needs them stands in
+signoff/pending. RTL freeze is not declared yet. The figures below come from the partition's whole sign-off run at commit 4d4976e
 (runs/part_route_signoff.rst, runs/signoff.csv) unless the row names another run.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Core clock, slow corner, 5% OCV, 25 ps uncertainty, every mode | 833 ps | partition +22.5 ps after routing; top -24.8 ps at placement | part_route_signoff, 4d4976e; top_place, a47030c |
+| Core clock, slow corner, 5% OCV, 25 ps uncertainty, every mode | 833 ps | partition +22.5 ps after routing; top +16.5 ps after global route (flow's report, func mode) | part_route_signoff, 4d4976e; top_route, 473def1 |
 | Hold, every corner and mode, 8 ps uncertainty | 0 ps | partition +9.0 ps after routing; top +2.4 ps at placement | same |
 | Sustained rate | 4 updates a cycle | 4.000 | bench +test=workload, 4d4976e |
 | Decision latency | 15 cycles at most | 14 | bench +test=latency, 4d4976e |
