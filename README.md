@@ -55,6 +55,10 @@ placed partition against the floorplan and scan targets. `make model` runs the r
 the two Murphi models (rumur, outside CI). `make efd_part-place` and `make efd_top-place` build a level through
 placement from the committed files.
 
+From an empty build folder CI took 23.5 minutes on six cores at commit 9d9d416 and passed. That is over its
+20-minute aim, because the top's synthesis reads the routed partition's views, so CI routes the partition
+(about eight minutes); judging the top's netlist against the placed partition's views would remove that.
+
 The flow needs OpenROAD-flow-scripts with the ASAP7 platform, OpenROAD, Verilator, Python 3 and the machine's
 `signoff` command, which is the project's sign-off. Synthesis, place and route, simulation and equivalence run on
 the tools named in tools/README.rst.
