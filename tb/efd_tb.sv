@@ -418,7 +418,8 @@ module efd_tb;
   longint enqueue_words = 0;
   bit [3:0] enqueue_word_seen = '0;
   bit [511:0] enq_last_word [4];
-  bit enqueue_hold_checked = 1;
+  // test mode is known only once the tap has been reset
+  bit enqueue_hold_checked = 0;
 
   // the output holds the last word that passed, except in test mode, where every clock gate is open
   always @(posedge clk) begin
@@ -961,6 +962,7 @@ module efd_tb;
     s_axi_aresetn = 1;
     trst_n = 1;
     wait_ready("start-up", 1000);
+    enqueue_hold_checked = 1;
     @(negedge clk);
   endtask
 
@@ -2301,6 +2303,24 @@ module efd_tb;
     end
     drain_traffic_manager();
     check_counters("merges in every bank");
+
+    // in every bank, updates of one bucket issued on consecutive edges take the write just made
+    set_thresholds(20, 32'hFFFFFFFF);
+    wait_epoch_offset(40);
+    for (int bank = 0; bank < NUM_BANKS; bank++) begin
+      mask = '0;
+      target = '0;
+      for (int p = 0; p < STAGES; p++) begin
+        mask[16*p + 12 +: 4] = 4'hF;
+        target[16*p + 12 +: 4] = 4'(bank_top_bits(bank));
+      end
+      key = fresh_key(1, mask, target);
+      for (int i = 0; i < 20; i++)
+        push_descriptor(0, key, 100);
+      wait_lanes_empty();
+      send_and_wait(1, key, 100);
+      expect_decision(key_flow(1, key), 1, "21st update of a bucket updated on consecutive edges");
+    end
 
     // in every bank, a forced scrub meets four new entries, at each place of the queue head
     set_epoch_length(32'hFFFF_FFFF, 0);
