@@ -16,7 +16,7 @@ doc/design_review.rst.
 ## Status
 
 The design is **not signed off**. The partition `efd_part` passes every check of the sign-off command in all four
-modes except mutants, which stay open in signoff/pending (22 of 30 caught, 26 needed). The top `efd_top` is placed
+modes except mutants, which stay open in signoff/pending (24 of 30 caught on the current bench, 26 needed). The top `efd_top` is placed
 on its designed floorplan and globally routed (setup +16.5 ps by the flow's own report, an overflow of two
 tracks), but its detailed route has not converged (13 router violations on M2 at the centre of the spine,
 runs/top_route.rst), so it has no final layout, GDS or sign-off run; every check that needs them stands in
@@ -37,7 +37,7 @@ signoff/pending. RTL freeze is not declared yet. The figures below come from the
 | SLVT share | 32% of cells | 15.4% partition, 15.1% top with partitions | tests/checks.mk slvt-share, cdfefc7 |
 | Scan chain lengths | within 2% | partition 1,349 to 1,350 (0.07%); top chains 1,755 each | tests/checks.mk scan-part, scan-top, cdfefc7 |
 | Coverage of lines and branches | 90% | 98.7% and 97.1% | part_route_signoff, 4d4976e |
-| Mutants caught | 26 of 30, 14 of 20 | partition 22 of 30 and 14 of 20; top 22 of 30 and 13 of 20 | part_route_signoff; CI run at cdfefc7 |
+| Mutants caught | 26 of 30, 14 of 20 | partition 24 of 30 and 16 of 20 (open); top 28 of 30 and 18 of 20 | mutant runs on the bench at 810bc93 |
 | Sign-off, both levels, four modes | SIGNOFF PASS | partition: every check but mutants; top: not run | |
 
 Every figure on a path through a macro is an estimate, because the register-file macro has a typical-only timing
