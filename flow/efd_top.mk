@@ -48,8 +48,10 @@ $(TOP_RESULTS)/1_2_yosys.sdc: $(TOP_SDC)
 	@mkdir -p $(@D)
 	@cmp -s $< $@ || { cp $< $@; rm -f $(TOP_RESULTS)/1_synth.odb; }
 
+TOP_PART_GDS := $(TOP_BUILD)/efd_part_merge.gds
+
 TOP_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(TOP_CONFIG) \
-  WORK_HOME=$(TOP_WORK) PART_VIEWS=$(PART_VIEWS) $(ORFS_TOOL_ARGS) $(TOP_TOOL_ARGS) \
+  WORK_HOME=$(TOP_WORK) PART_VIEWS=$(PART_VIEWS) PART_GDS=$(TOP_PART_GDS) $(ORFS_TOOL_ARGS) $(TOP_TOOL_ARGS) \
   -o $(TOP_RESULTS)/1_2_yosys.v -o $(TOP_RESULTS)/1_2_yosys.sdc
 
 TOP_FLOORPLAN_INPUTS := $(TOP_CONFIG) $(addprefix $(PROJECT_ROOT)/flow/,efd_top/floorplan.tcl efd_top/pins.tcl \
@@ -153,7 +155,20 @@ $(TOP_RESULTS)/6_final.odb: $(TOP_RESULTS)/5_route.odb $(TOP_STAMPS)/final.sha
 	$(TOP_ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report > /dev/null
 	@test -f $@ || { tail -20 $(TOP_WORK)/logs/asap7/efd_top/base/6_report.log; exit 1; }
 
-$(TOP_RESULTS)/6_final.gds: $(TOP_RESULTS)/6_final.odb $(PART_BUILD)/final.gds
+# the partition's layout for the merge, without its own copies of the library cells
+TOP_LIBRARY_GDS := $(foreach vt,L R SL,$(ASAP7_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+
+$(TOP_STAMPS)/part_gds.sha: FORCE
+	$(call content_stamp,$(PART_BUILD)/final.gds $(PROJECT_ROOT)/flow/efd_top/partition_gds.py,$(TOP_LIBRARY_GDS),)
+
+# the script needs Python with the klayout module
+KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
+
+$(TOP_PART_GDS): $(TOP_STAMPS)/part_gds.sha
+	$(KLAYOUT_PYTHON) $(PROJECT_ROOT)/flow/efd_top/partition_gds.py --partition $(PART_BUILD)/final.gds \
+	  $(addprefix --library ,$(TOP_LIBRARY_GDS)) --output $@
+
+$(TOP_RESULTS)/6_final.gds: $(TOP_RESULTS)/6_final.odb $(TOP_PART_GDS)
 	$(TOP_ORFS) do-gds > /dev/null
 
 $(TOP_BUILD)/final.def: $(TOP_RESULTS)/6_final.odb

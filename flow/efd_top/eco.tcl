@@ -47,13 +47,13 @@ proc marker_boxes {report} {
   return $boxes
 }
 
-# The router's shorts sit at complex cells whose M1 pins leave M2 no way in beside a neighbour. The cells at
-# each marker get two sites of room on either side, and the nets of every cell that moves are routed again.
-set markers $::env(REPORTS_DIR)/5_route_drc.rpt
-set boxes [marker_boxes $markers]
-if {[llength $boxes] > 0} {
-  set reach [expr {round(0.2 * [$block getDbUnitsPerMicron])}]
-  set crowded {}
+# The router's shorts sit at complex cells whose M1 pins leave M2 no way in beside a neighbour. In each round
+# the cells at the markers, those in the rows beside them and the eight-input cells on the nets at the markers
+# get six sites of room on either side, and the nets of every cell that moves are routed again.
+proc make_room {report round} {
+  set block [ord::get_db_block]
+  set boxes [marker_boxes $report]
+  set reach [expr {round(0.3 * [$block getDbUnitsPerMicron])}]
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if {[$master isBlock] || [$master getType] ne "CORE" || [$inst isFixed]} {
@@ -63,20 +63,45 @@ if {[llength $boxes] > 0} {
     foreach marker $boxes {
       lassign $marker x1 y1 x2 y2
       if {[$box xMax] >= $x1 - $reach && [$box xMin] <= $x2 + $reach && [$box yMax] >= $y1 - $reach && [$box yMin] <= $y2 + $reach} {
-        lappend crowded [sta::find_instance [$inst getName]]
+        lappend ::crowded [sta::find_instance [$inst getName]]
         break
       }
     }
   }
+  foreach name [marker_nets $report] {
+    foreach pin [[$block findNet $name] getITerms] {
+      if {[regexp {^(AO|OA)33[23]} [[[$pin getInst] getMaster] getName]]} {
+        lappend ::crowded [sta::find_instance [[$pin getInst] getName]]
+      }
+    }
+  }
+  set ::crowded [lsort -unique $::crowded]
   set before {}
   foreach inst [$block getInsts] {
     dict set before [$inst getName] [$inst getLocation]
+  }
+
+  # a cell under a marker also moves five sites, left or right by round, so that its pins leave the straps
+  set site [[lindex [$block getRows] 0] getSite]
+  set step [expr {($round % 2 == 1 ? 5 : -5) * [$site getWidth]}]
+  foreach marker $boxes {
+    lassign $marker x1 y1 x2 y2
+    set x [expr {($x1 + $x2) / 2}]
+    set y [expr {($y1 + $y2) / 2}]
+    foreach inst [$block getInsts] {
+      set master [$inst getMaster]
+      set box [$inst getBBox]
+      if {[$master getType] eq "CORE" && ![$inst isFixed] && [$box xMin] <= $x && [$box xMax] >= $x && [$box yMin] <= $y && [$box yMax] >= $y} {
+        lassign [$inst getLocation] left bottom
+        $inst setLocation [expr {$left + $step}] $bottom
+      }
+    }
   }
   remove_fillers
   global_route -start_incremental
   set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
   source $::env(EFD_TOP_FLOW)/cell_padding.tcl
-  set_placement_padding -instances $crowded -left 2 -right 2
+  set_placement_padding -instances $::crowded -left 6 -right 6
   detailed_placement
   set touched {}
   foreach inst [$block getInsts] {
@@ -90,40 +115,30 @@ if {[llength $boxes] > 0} {
       }
     }
   }
+  foreach name [marker_nets $report] {
+    dict set touched $name [$block findNet $name]
+  }
   foreach net [dict values $touched] {
     if {[$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
     }
   }
-  puts "eco: [llength $crowded] cells at [llength $boxes] markers given room, [dict size $touched] nets routed again"
+  puts "eco: round $round gives room to [llength $::crowded] cells at [llength $boxes] markers, [dict size $touched] nets routed again"
   global_route -end_incremental
-  set markers $::env(REPORTS_DIR)/5_4_eco_drc_0.rpt
-  file delete $markers
+  set report $::env(REPORTS_DIR)/5_4_eco_drc_$round.rpt
+  file delete $report
   source $::env(EFD_TOP_FLOW)/detail_route.tcl
-  detailed_route -output_drc $markers -droute_end_iter 64 -verbose 1
+  detailed_route -output_drc $report -droute_end_iter 64 -verbose 1
   source $::env(EFD_TOP_FLOW)/detail_route_done.tcl
   filler_placement $::env(FILL_CELLS)
   global_connect
+  return $report
 }
 
-# nets at the markers that are left lose their wires and are routed again on their guides, twice at most
-for {set round 1} {$round <= 2} {incr round} {
-  set names [marker_nets $markers]
-  if {[llength $names] == 0} {
-    break
-  }
-  puts "eco: round $round routes [llength $names] nets at markers again"
-  foreach name $names {
-    set wire [[$block findNet $name] getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-    }
-  }
-  set markers $::env(REPORTS_DIR)/5_4_eco_drc_$round.rpt
-  file delete $markers
-  source $::env(EFD_TOP_FLOW)/detail_route.tcl
-  detailed_route -output_drc $markers -droute_end_iter 64 -verbose 1
-  source $::env(EFD_TOP_FLOW)/detail_route_done.tcl
+set ::crowded {}
+set markers $::env(REPORTS_DIR)/5_route_drc.rpt
+for {set round 1} {$round <= 3 && [llength [marker_boxes $markers]] > 0} {incr round} {
+  set markers [make_room $markers $round]
 }
 set markers [llength [marker_nets $markers]]
 
