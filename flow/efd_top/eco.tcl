@@ -3,6 +3,24 @@ load_design 5_3_fillcell.odb 5_1_grt.sdc
 source $::env(EFD_TOP_FLOW)/constraints.tcl
 set block [ord::get_db_block]
 
+# The scan ports are false paths outside shift mode, so their hold is repaired here for shift mode, where the
+# chains' first flops can be clocked well after the mean arrival that the ports' budgets count from.
+unset_path_exceptions -from [get_ports scan_in*]
+unset_path_exceptions -to [get_ports scan_out*]
+set_false_path -setup -from [get_ports scan_in*]
+set_false_path -setup -to [get_ports scan_out*]
+
+# Test mode is held by case analysis in the flow's mode, which hides the slew and load of its own long nets.
+# They are judged, and repaired for design rules only, with test mode free.
+set test_mode_pins [get_pins {u_tap.test_mode$*/QN u_sync_test_mode.stable$*/QN}]
+
+proc rule_misses {} {
+  unset_case_analysis $::test_mode_pins
+  set count [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+  set_case_analysis 1 $::test_mode_pins
+  return $count
+}
+
 proc extract_corners {name} {
   extract_parasitics -ext_model_file $::env(RCX_RULES)
   write_spef $::env(RESULTS_DIR)/$name.spef
@@ -17,6 +35,7 @@ proc slack_line {} {
     lappend fields [format "%s setup %.1f hold %.1f" $corner \
       [worst_slack -max -corner $corner] [worst_slack -min -corner $corner]]
   }
+  lappend fields "[rule_misses] slew and load misses"
   return [join $fields ", "]
 }
 
@@ -150,7 +169,7 @@ puts "eco: markers left on $markers nets; before, [slack_line]"
 
 # Hold and setup misses are repaired in place: repaired and moved cells lose their wires, which are routed
 # again from incremental guides, and the fillers come back afterwards.
-if {[worst_slack -max] < 0 || [worst_slack -min] < 0} {
+if {[worst_slack -max] < 0 || [worst_slack -min] < 0 || [rule_misses] > 0} {
   set before {}
   foreach inst [$block getInsts] {
     dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
@@ -158,6 +177,9 @@ if {[worst_slack -max] < 0 || [worst_slack -min] < 0} {
 
   remove_fillers
   global_route -start_incremental
+  unset_case_analysis $test_mode_pins
+  repair_design
+  set_case_analysis 1 $test_mode_pins
   repair_timing -setup_margin 0 -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
   detailed_placement
 
