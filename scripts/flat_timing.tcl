@@ -53,6 +53,10 @@ if {$::env(FLAT_TOP_SPEF) ne "none"} {
   set clocks ideal
 }
 
+# The port budgets count from the mean clock arrival at the registers, which the constraints measure only
+# once the tree is marked as built. Without it they count from the clock's edge at the port.
+set ::clock_tree_built [expr {$clocks eq "propagated"}]
+
 set report [open $::env(FLAT_REPORT) w]
 puts $report "top [file tail $::env(FLAT_TOP_NETLIST)], parasitics [file tail $::env(FLAT_TOP_SPEF)]"
 puts $report "partition [file tail $::env(FLAT_PART_NETLIST)], parasitics [file tail $::env(FLAT_PART_SPEF)] in each copy"

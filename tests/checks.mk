@@ -14,7 +14,7 @@ CHECKS_SAVED_GOAL := $(.DEFAULT_GOAL)
 CHECKS_BUILD ?= $(PROJECT_ROOT)/build/checks
 CHECKS_TIMEOUT ?= 1800
 
-.PHONY: checks xcheck xcheck-netlist scan-part scan-top bist-netlist slvt-share ir-report flat-timing
+.PHONY: checks xcheck xcheck-netlist xcheck-final scan-part scan-top bist-netlist slvt-share ir-report flat-timing
 
 # The checks read the flow's results where they lie and never remake them, so each input is tested
 # for here, and a missing one fails the check.
@@ -67,6 +67,18 @@ xcheck-netlist: $(CELL_MODELS)
 	$(call sim_check,efd_xcheck_tb,$(CHECKS_BUILD)/xcheck/netlist.log,XCHECK PASS, \
 	  $(SIM_NETLIST_OPTIONS) $(CELL_MODELS) $(MACRO_MODEL) $(XCHECK_PART) $(XCHECK_NETLIST) $(XCHECK_BENCH))
 
+# the same reset check on the routed netlists of both levels, where scan_out follows the stitched chains
+XCHECK_TOP_DB ?= $(TOP_RESULTS)/6_final.odb
+XCHECK_PART_DB ?= $(PART_RESULTS)/6_final.odb
+
+xcheck-final: $(CELL_MODELS)
+	$(call need,$(XCHECK_TOP_DB) $(XCHECK_PART_DB) $(MACRO_MODEL))
+	$(call write_netlist,$(XCHECK_PART_DB),$(CHECKS_BUILD)/xcheck/efd_part.v)
+	$(call write_netlist,$(XCHECK_TOP_DB),$(CHECKS_BUILD)/xcheck/efd_top.v)
+	$(call sim_check,efd_xcheck_tb,$(CHECKS_BUILD)/xcheck/final.log,XCHECK PASS, \
+	  $(SIM_NETLIST_OPTIONS) $(CELL_MODELS) $(MACRO_MODEL) $(CHECKS_BUILD)/xcheck/efd_part.v \
+	  $(CHECKS_BUILD)/xcheck/efd_top.v $(XCHECK_BENCH) +scan_stitched)
+
 # scan shift through every chain of the stitched netlists, the routed ones once they exist
 SCAN_PART_DB ?= $(firstword $(wildcard $(PART_RESULTS)/6_final.odb) $(PART_RESULTS)/3_place.odb)
 SCAN_TOP_DB ?= $(firstword $(wildcard $(TOP_RESULTS)/6_final.odb) $(TOP_RESULTS)/3_place.odb)
@@ -91,23 +103,30 @@ scan-top: $(CELL_MODELS)
 	  $(SIM_NETLIST_OPTIONS) $(CELL_MODELS) $(MACRO_MODEL) $(SCAN_BUILD)/efd_part.v $(SCAN_BUILD)/efd_top.v \
 	  $(SCAN_DIR)/scan_shift.sv $(SCAN_DIR)/efd_top_scan_tb.sv)
 	python3 $(SCAN_DIR)/check_chains.py --log $(SCAN_BUILD)/efd_top.log --chains $(SCAN_TOP_CHAINS) \
-	  --partition-chains $(SCAN_PART_CHAINS)
+	  --partition-chains $(SCAN_PART_CHAINS) --partitions 4
 
-# the testbench's BIST run on the synthesized top with the partitions as RTL
-BIST_NETLIST ?= $(TOP_BUILD)/synth.v
-BIST_PART ?= $(PART_RTL)
+# the testbench's BIST run, started and read through the tap, on the routed netlists of both levels
+BIST_TOP_DB ?= $(TOP_RESULTS)/6_final.odb
+BIST_PART_DB ?= $(PART_RESULTS)/6_final.odb
+BIST_BUILD := $(CHECKS_BUILD)/bist
 # four partitions of six banks and the eight flow-state macros
 BIST_MACROS ?= 32
 BIST_CYCLE_LIMIT ?= 20000
 BIST_BENCH := $(PROJECT_ROOT)/tb/efd_bench_pkg.sv $(PROJECT_ROOT)/tb/efd_tb.sv
 
+# The macro report is read even when the simulation fails, so that a failing macro is named.
 bist-netlist: $(CELL_MODELS)
-	$(call need,$(BIST_NETLIST) $(BIST_PART) $(MACRO_MODEL) $(BIST_BENCH))
-	$(call sim_check,efd_tb,$(CHECKS_BUILD)/bist/netlist.log,BENCH PASS, \
-	  $(SIM_NETLIST_OPTIONS) $(call SIM_INCLUDE,$(PROJECT_ROOT)/tb) $(CELL_MODELS) $(MACRO_MODEL) $(BIST_PART) \
-	  $(BIST_NETLIST) $(BIST_BENCH) +test=bist)
-	python3 $(PROJECT_ROOT)/tests/bist/check_bist.py $(CHECKS_BUILD)/bist/netlist.log --macros $(BIST_MACROS) \
-	  --limit $(BIST_CYCLE_LIMIT)
+	$(call need,$(BIST_TOP_DB) $(BIST_PART_DB) $(MACRO_MODEL) $(BIST_BENCH))
+	@rm -f $(BIST_BUILD)/netlist.log
+	$(call write_netlist,$(BIST_PART_DB),$(BIST_BUILD)/efd_part.v)
+	$(call write_netlist,$(BIST_TOP_DB),$(BIST_BUILD)/efd_top.v)
+	@cd $(PROJECT_ROOT) && timeout $(CHECKS_TIMEOUT) $(SIM_RUN) $(call SIM_TOP,efd_tb) $(SIM_NETLIST_OPTIONS) \
+	  $(call SIM_INCLUDE,$(PROJECT_ROOT)/tb) $(CELL_MODELS) $(MACRO_MODEL) $(BIST_BUILD)/efd_part.v \
+	  $(BIST_BUILD)/efd_top.v $(BIST_BENCH) +test=bist > $(BIST_BUILD)/netlist.log 2>&1; status=$$?; \
+	  grep -v '^\s*$$' $(BIST_BUILD)/netlist.log | grep -v ': BIST .* pass$$' | tail -n 40; \
+	  python3 $(PROJECT_ROOT)/tests/bist/check_bist.py $(BIST_BUILD)/netlist.log --macros $(BIST_MACROS) \
+	    --limit $(BIST_CYCLE_LIMIT) || status=1; \
+	  if [ $$status -ne 0 ]; then echo "$@: failed, see $(BIST_BUILD)/netlist.log"; exit 1; fi
 
 # share of SLVT cells, of the partition alone and of the whole top
 SLVT_PART ?= $(firstword $(wildcard $(PART_BUILD)/final.def) $(PART_BUILD)/placed.def)
@@ -168,6 +187,6 @@ flat-timing:
 	  if [ -f $(FLAT_BUILD)/report.txt ]; then cat $(FLAT_BUILD)/report.txt; else tail -20 $(FLAT_BUILD)/flat_timing.log; fi; \
 	  exit $$status
 
-checks: xcheck xcheck-netlist scan-part scan-top bist-netlist slvt-share ir-report flat-timing
+checks: xcheck xcheck-netlist xcheck-final scan-part scan-top bist-netlist slvt-share ir-report flat-timing
 
 .DEFAULT_GOAL := $(CHECKS_SAVED_GOAL)

@@ -31,8 +31,9 @@ def partition_chains(path):
     return chains
 
 
-def top_chains(path, partition):
+def top_chains(path, partition, instances):
     chains = {}
+    entered = {}
     for line in read_lines(path):
         match = TOP_LINE.match(line)
         if not match:
@@ -41,11 +42,20 @@ def top_chains(path, partition):
         entry = int(entry)
         if entry not in partition:
             sys.exit(f"check_chains: {instance} chain {entry} is not in the partition's report")
+        entered.setdefault(instance, []).append(entry)
         # every scan flop inverts from its scan input to QN, and the lockup latches do not invert
         length = int(flops) + partition[entry][0]
         chains[int(chain)] = (length, length % 2)
     if not chains:
         sys.exit(f"check_chains: no chain lines in {path}")
+
+    # each partition chain must sit in exactly one top chain
+    if len(entered) != instances:
+        sys.exit(f"check_chains: top chains enter {len(entered)} partitions, {instances} expected")
+    for instance, entries in sorted(entered.items()):
+        if sorted(entries) != sorted(partition):
+            sys.exit(f"check_chains: {instance} chains entered {sorted(entries)}, expected {sorted(partition)}")
+    print(f"partition chains entered: {len(entered)} partitions of {len(partition)} chains")
     return chains
 
 
@@ -54,10 +64,11 @@ def main():
     parser.add_argument("--log", required=True, help="log of the shift simulation")
     parser.add_argument("--chains", required=True, help="chain report of the level")
     parser.add_argument("--partition-chains", help="chain report of the partition, for a top-level report")
+    parser.add_argument("--partitions", type=int, default=4, help="partition instances in the top")
     arguments = parser.parse_args()
 
     if arguments.partition_chains:
-        expected = top_chains(arguments.chains, partition_chains(arguments.partition_chains))
+        expected = top_chains(arguments.chains, partition_chains(arguments.partition_chains), arguments.partitions)
     else:
         expected = partition_chains(arguments.chains)
 

@@ -126,6 +126,10 @@ module efd_xcheck_tb;
   bit checking = 0;
   int enq_edges = 0;
 
+  // On a stitched netlist scan_out shows the last flop of each chain while scan_en is low, and some of
+  // those flops have no reset, so +scan_stitched leaves scan_out out of the check.
+  bit scan_out_checked = 1;
+
   function automatic void fail(string text);
     failures++;
     if (failures <= REPORTED)
@@ -153,7 +157,7 @@ module efd_xcheck_tb;
         fail($sformatf("bresp is %b", s_axi_bresp));
       if (s_axi_rvalid === 1'b1 && $isunknown({s_axi_rdata, s_axi_rresp}))
         fail($sformatf("rdata %h rresp %b", s_axi_rdata, s_axi_rresp));
-      if ($isunknown(scan_out))
+      if (scan_out_checked && $isunknown(scan_out))
         fail($sformatf("scan_out is %b", scan_out));
       for (int lane = 0; lane < 4; lane++)
         if (steer_valid[lane] === 1'b1 &&
@@ -384,6 +388,10 @@ module efd_xcheck_tb;
 
   // every reset together with the clocks running, then each alone in mid-traffic
   initial begin
+    if ($test$plusargs("scan_stitched")) begin
+      scan_out_checked = 0;
+      $display("scan_out not checked: stitched chains");
+    end
     repeat (4)
       @(posedge clk);
     #200ps;

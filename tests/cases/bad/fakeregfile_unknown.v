@@ -1,0 +1,32 @@
+module fakeregfile_128x64 (
+  input             rclk,
+  input             ren_in,
+  input      [6:0]  raddr_in,
+  output reg [63:0] rdata_out,
+  input             wclk,
+  input             wen_in,
+  input      [6:0]  waddr_in,
+  input      [63:0] wdata_in,
+  input      [63:0] wmask_in
+);
+
+  reg [63:0] memory [0:127];
+  bit stuck;
+  initial begin
+    stuck = $sformatf("%m") == "efd_tb.dut.u_part2.g_bank[3].u_bank.u_sram.u_macro";
+  end
+
+  // read data of every macro unknown
+  always @(posedge rclk) begin
+    if (ren_in) begin
+      rdata_out <= 64'bx;
+    end
+  end
+
+  always @(posedge wclk) begin
+    if (wen_in) begin
+      memory[waddr_in] <= (memory[waddr_in] & ~wmask_in) | (wdata_in & wmask_in);
+    end
+  end
+
+endmodule
