@@ -11,11 +11,6 @@ module fakeregfile_128x64 (
 );
 
   reg [63:0] memory [0:127];
-  bit stuck;
-  initial begin
-    stuck = $sformatf("%m") == "efd_tb.dut.u_part2.g_bank[3].u_bank.u_sram.u_macro";
-  end
-
   // read data of every macro unknown
   always @(posedge rclk) begin
     if (ren_in) begin
