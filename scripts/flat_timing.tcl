@@ -1,4 +1,4 @@
-foreach name {FLAT_TOP_NETLIST FLAT_PART_NETLIST FLAT_TOP_SPEF FLAT_PART_SPEF FLAT_SLOW_LIBS FLAT_FAST_LIBS FLAT_SDC FLAT_MODES FLAT_REPORT} {
+foreach name {FLAT_TOOL_SETUP FLAT_TOP_NETLIST FLAT_PART_NETLIST FLAT_TOP_SPEF FLAT_PART_SPEF FLAT_SLOW_LIBS FLAT_FAST_LIBS FLAT_SDC FLAT_MODES FLAT_REPORT} {
   if {![info exists ::env($name)] || $::env($name) eq ""} {
     error "flat_timing: $name is not set"
   }
@@ -18,6 +18,7 @@ foreach file $inputs {
   }
 }
 
+source $::env(FLAT_TOOL_SETUP)
 define_corners slow fast
 foreach library $::env(FLAT_SLOW_LIBS) {
   read_liberty -corner slow $library

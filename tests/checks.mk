@@ -179,7 +179,7 @@ flat-timing:
 	@rm -f $(FLAT_BUILD)/report.txt
 	$(call write_netlist,$(FLAT_PART_DB),$(FLAT_BUILD)/efd_part.v)
 	$(call write_netlist,$(FLAT_TOP_DB),$(FLAT_BUILD)/efd_top.v)
-	FLAT_TOP_NETLIST=$(FLAT_BUILD)/efd_top.v FLAT_PART_NETLIST=$(FLAT_BUILD)/efd_part.v \
+	FLAT_TOOL_SETUP=$(PNR_TIMING_SETUP) FLAT_TOP_NETLIST=$(FLAT_BUILD)/efd_top.v FLAT_PART_NETLIST=$(FLAT_BUILD)/efd_part.v \
 	  FLAT_TOP_SPEF=$(FLAT_TOP_SPEF) FLAT_PART_SPEF=$(FLAT_PART_SPEF) FLAT_SLOW_LIBS="$(PART_LIBS_slow)" \
 	  FLAT_FAST_LIBS="$(PART_LIBS_fast)" FLAT_SDC=$(TOP_SDC) FLAT_MODES="$(FLAT_MODES)" \
 	  FLAT_REPORT=$(FLAT_BUILD)/report.txt \
