@@ -10,10 +10,15 @@ include tools/equiv.mk
 include tools/sim.mk
 include tests/checks.mk
 
-.PHONY: efd_part-placed-views ci lock front front-part front-top early early-part early-top check equivalence model signoff handoff clean
+.PHONY: efd_part-placed-views ci ci-early-top lock front front-part front-top early early-part early-top check equivalence model signoff handoff clean
 
-# continuous integration, about twenty minutes
-ci: lock front efd_part-place efd_part-def check equivalence early xcheck scan-part
+# continuous integration; CI synthesizes the top in a folder of its own against the placed partition's views,
+# so that it needs no routed partition
+ci: lock front efd_part-place efd_part-def check equivalence early-part ci-early-top xcheck scan-part
+
+ci-early-top:
+	$(MAKE) early-top TOP_BUILD=$(PROJECT_ROOT)/build/ci/efd_top PART_VIEWS=$(PROJECT_ROOT)/$(PLACED_VIEWS) \
+	  PART_VIEW_SOURCE=$(PART_RESULTS)/3_place.odb PART_VIEW_SPEF=
 
 lock:
 	$(SIGNOFF) lock
@@ -22,10 +27,12 @@ lock:
 front: front-top front-part
 
 front-top:
-	$(SIGNOFF) run signoff/efd_top.toml -j $(SIGNOFF_CORES) --only lock,design,bench,mutants --out $(SIGNOFF_OUT)/efd_top.front
+	$(SIGNOFF) run signoff/efd_top.toml -j $(SIGNOFF_CORES) --only lock,design,bench,coverage,mutants \
+	  --out $(SIGNOFF_OUT)/efd_top.front
 
 front-part:
-	$(SIGNOFF) run signoff/efd_part.toml -j $(SIGNOFF_CORES) --only lock,design --out $(SIGNOFF_OUT)/efd_part.front
+	$(SIGNOFF) run signoff/efd_part.toml -j $(SIGNOFF_CORES) --only lock,design,coverage \
+	  --out $(SIGNOFF_OUT)/efd_part.front
 
 # constraints and taps before routing, on the placed partition and the top's netlist
 early: early-part early-top

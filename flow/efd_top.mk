@@ -4,7 +4,7 @@ ifndef PART_BUILD
 include $(PROJECT_ROOT)/flow/efd_part.mk
 endif
 
-TOP_BUILD := $(PROJECT_ROOT)/build/efd_top
+TOP_BUILD ?= $(PROJECT_ROOT)/build/efd_top
 TOP_STAMPS := $(TOP_BUILD)/stamps
 TOP_WORK := $(TOP_BUILD)/orfs
 TOP_RESULTS := $(TOP_WORK)/results/asap7/efd_top/base
