@@ -16,9 +16,6 @@ SYNTH_SDC_DIR ?= /opt/signoff
 # a batch session of the layout tool on one script
 PNR_RUN = $(PNR_EXE) -exit -no_init -threads $(NUM_CORES)
 
-# settings that a timing run of the project's own sources in the layout tool
-PNR_TIMING_SETUP := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))/timing_setup.tcl
-
 # the OpenROAD-flow-scripts make runs every stage in the layout tool, which it wants as a full path
 ORFS_TOOL_ARGS = OPENROAD_EXE=$(shell command -v $(PNR_EXE)) NUM_CORES=$(NUM_CORES)
 
