@@ -9,6 +9,7 @@ endif
 ifndef EFD_TOP_MK
 include $(PROJECT_ROOT)/flow/efd_top.mk
 endif
+include $(PROJECT_ROOT)/tools/checks.mk
 CHECKS_SAVED_GOAL := $(.DEFAULT_GOAL)
 
 CHECKS_BUILD ?= $(PROJECT_ROOT)/build/checks
