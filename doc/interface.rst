@@ -240,7 +240,9 @@ accepted finish, and then writes zeros over the flow-state table in 128 cycles, 
 before the clear is written, and must then drain its priority queue, because the outstanding counts are lost. A
 decision still in flight when the clear is written queues a packet whose notice finds count 0 after the sweep. A
 flow whose entry was bulk returns to priority after the clear, so the traffic manager must also drain its bulk
-queue first, or accept that the flow's next packets can overtake its own bulk packets. Notices that issue during the 32 cycles are applied and may be counted as notice
+queue first, or accept that the flow's next packets can overtake its own bulk packets. The counting table is not
+cleared, so a flow that is still heavy is sent to bulk again by its first decision after the sweep, which finds
+count 0. Notices that issue during the 32 cycles are applied and may be counted as notice
 errors, and notices still buffered when the sweep starts are discarded.
 
 TAP
