@@ -50,6 +50,11 @@ $(TOP_RESULTS)/1_2_yosys.sdc: $(TOP_SDC)
 
 TOP_PART_GDS := $(TOP_BUILD)/efd_part_merge.gds
 
+# The router repeats a run exactly only at one thread count, and the top's detailed route converged at four
+# (at eight it was still at twelve violations after an hour), so every stage of the top runs on four threads
+# and a change of the count redoes the top from its floorplan.
+TOP_TOOL_ARGS ?= NUM_CORES=4
+
 TOP_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(TOP_CONFIG) \
   WORK_HOME=$(TOP_WORK) PART_VIEWS=$(PART_VIEWS) PART_GDS=$(TOP_PART_GDS) $(ORFS_TOOL_ARGS) $(TOP_TOOL_ARGS) \
   -o $(TOP_RESULTS)/1_2_yosys.v -o $(TOP_RESULTS)/1_2_yosys.sdc
@@ -60,7 +65,7 @@ TOP_PLACE_INPUTS := $(addprefix $(PROJECT_ROOT)/flow/efd_top/,regions.tcl enqueu
   cell_padding.tcl) $(PART_VIEW_FILES)
 
 $(TOP_STAMPS)/floorplan.sha: FORCE $(PART_VIEWS)/efd_part.lef
-	$(call content_stamp,$(TOP_FLOORPLAN_INPUTS),$(FLOW_HOME),rm -f $(TOP_RESULTS)/2_1_floorplan.odb;)
+	$(call content_stamp,$(TOP_FLOORPLAN_INPUTS),$(FLOW_HOME) $(TOP_TOOL_ARGS),rm -f $(TOP_RESULTS)/2_1_floorplan.odb;)
 
 $(TOP_STAMPS)/place.sha: FORCE $(PART_VIEW_FILES)
 	$(call content_stamp,$(TOP_PLACE_INPUTS),,rm -f $(TOP_RESULTS)/3_1_place_gp_skip_io.odb;)
