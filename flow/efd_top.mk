@@ -3,6 +3,7 @@ PROJECT_ROOT ?= $(abspath $(dir $(EFD_TOP_MK))/..)
 ifndef PART_BUILD
 include $(PROJECT_ROOT)/flow/efd_part.mk
 endif
+include $(PROJECT_ROOT)/tools/route.mk
 
 TOP_BUILD ?= $(PROJECT_ROOT)/build/efd_top
 TOP_STAMPS := $(TOP_BUILD)/stamps
@@ -127,11 +128,15 @@ efd_top-cts: $(TOP_RESULTS)/4_cts.odb
 TOP_ROUTE_INPUTS := $(addprefix $(PROJECT_ROOT)/flow/efd_top/,global_route.tcl cell_padding.tcl detail_route.tcl \
   detail_route_done.tcl)
 
+# The router reaches about a dozen markers at the spine's centre within minutes and then holds there, so its
+# session is ended after 15 minutes and the ECO stage clears the markers.
+TOP_ROUTE_SECONDS ?= 900
+
 $(TOP_STAMPS)/route.sha: FORCE
-	$(call content_stamp,$(TOP_ROUTE_INPUTS),$(TOP_TOOL_ARGS),rm -f $(TOP_RESULTS)/5_1_grt.odb;)
+	$(call content_stamp,$(TOP_ROUTE_INPUTS),$(TOP_TOOL_ARGS) $(TOP_ROUTE_SECONDS),rm -f $(TOP_RESULTS)/5_1_grt.odb;)
 
 $(TOP_RESULTS)/5_3_fillcell.odb: $(TOP_RESULTS)/4_cts.odb $(TOP_STAMPS)/route.sha
-	$(TOP_ORFS) $@ $(TOP_RESULTS)/5_1_grt.sdc
+	$(call pnr_deadline,$(TOP_ROUTE_SECONDS)) $(TOP_ORFS) $@ $(TOP_RESULTS)/5_1_grt.sdc
 
 efd_top-route: $(TOP_RESULTS)/5_3_fillcell.odb
 
