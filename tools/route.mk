@@ -1,3 +1,3 @@
-# The router's own limit on a session's long steps, in seconds from its start. Past it the detailed route
-# ends with what it has, and the ECO stage takes the markers that are left.
-pnr_deadline = PNR_DEADLINE=$(1)
+# The router's own limit on a detailed route, in seconds of wall time. Past it the route ends with the
+# violations that it has, and the ECO stage takes them. The other arguments are the flow's defaults.
+pnr_route_limit = DETAILED_ROUTE_ARGS="-droute_end_iter 64 -verbose 1 -drc_report_iter_step 5 -droute_time_limit $(1)"
