@@ -128,15 +128,15 @@ efd_top-cts: $(TOP_RESULTS)/4_cts.odb
 TOP_ROUTE_INPUTS := $(addprefix $(PROJECT_ROOT)/flow/efd_top/,global_route.tcl cell_padding.tcl detail_route.tcl \
   detail_route_done.tcl)
 
-# The router reaches about a dozen markers at the spine's centre within minutes and then holds there, so its
-# session is ended after 15 minutes and the ECO stage clears the markers.
+# The router reaches about a dozen markers at the spine's centre within minutes and then holds there, so the
+# detailed route ends after 15 minutes and the ECO stage clears the markers.
 TOP_ROUTE_SECONDS ?= 900
 
 $(TOP_STAMPS)/route.sha: FORCE
 	$(call content_stamp,$(TOP_ROUTE_INPUTS),$(TOP_TOOL_ARGS) $(TOP_ROUTE_SECONDS),rm -f $(TOP_RESULTS)/5_1_grt.odb;)
 
 $(TOP_RESULTS)/5_3_fillcell.odb: $(TOP_RESULTS)/4_cts.odb $(TOP_STAMPS)/route.sha
-	$(call pnr_deadline,$(TOP_ROUTE_SECONDS)) $(TOP_ORFS) $@ $(TOP_RESULTS)/5_1_grt.sdc
+	$(TOP_ORFS) $(call pnr_route_limit,$(TOP_ROUTE_SECONDS)) $@ $(TOP_RESULTS)/5_1_grt.sdc
 
 efd_top-route: $(TOP_RESULTS)/5_3_fillcell.odb
 
