@@ -38,14 +38,25 @@ lib = { slow = "$part_views/efd_part_slow.lib", typical = "$part_views/efd_part_
 
 [[inserted]]
 hold = { scan_en = 0 }
-ports = ["scan_in*", "scan_out*"]
+ports = ["scan_in*", "scan_out*", "u_part*/scan_in*"]
 stage = "layout"
-reason = "scan flops, chains and lockup latches are added after placement; scan_en is 0 in functional mode"
+reason = "scan flops, chains and lockup latches are added after placement, and the chains drive the partitions' scan inputs; scan_en is 0 in functional mode"
 
 [[allow]]
 what = "latch"
 names = ["scan_lockup_*"]
 reason = "lockup latches where a chain changes clock or crosses a partition edge"
+
+[[allow]]
+what = "constant_output"
+names = ["steer_flow[10]", "steer_flow[11]", "steer_flow[22]", "steer_flow[23]", "steer_flow[34]", "steer_flow[35]",
+         "steer_flow[46]", "steer_flow[47]"]
+reason = "the top two bits of each lane's flow index are the lane number, so lane k drives k there"
+
+[[allow]]
+what = "unread_input"
+names = ["s_axi_araddr[0]", "s_axi_araddr[1]", "s_axi_awaddr[0]", "s_axi_awaddr[1]"]
+reason = "registers are 32-bit words, so the two low byte-address bits are ignored"
 
 [[crossing]]
 scheme = "reset"
@@ -66,9 +77,9 @@ reason = "the TAP clears directly from trst_n as IEEE 1149.1 requires, and tms h
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_tap.test_mode*", "u_tap.bist_run*"]
-to = ["u_sync_test_mode.meta*", "u_sync_bist_run.meta*"]
-reason = "test mode and the BIST run bit reach clk through two-flop synchronizers"
+from = ["u_tap.bist_run*"]
+to = ["u_sync_bist_run.meta*"]
+reason = "the BIST run bit reaches clk through a two-flop synchronizer; test mode crosses the same way, but every mode holds it by case analysis, so it shows as no crossing"
 
 [[crossing]]
 scheme = "synchroniser"
