@@ -38,9 +38,9 @@ lib = { slow = "$part_views/efd_part_slow.lib", typical = "$part_views/efd_part_
 
 [[inserted]]
 hold = { scan_en = 0 }
-ports = ["scan_in*", "scan_out*", "u_part*/scan_in*"]
+ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops, chains and lockup latches are added after placement, and the chains drive the partitions' scan inputs; scan_en is 0 in functional mode"
+reason = "scan flops, chains and lockup latches are added after placement; scan_en is 0 in functional mode"
 
 [[allow]]
 what = "latch"
