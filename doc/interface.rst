@@ -199,7 +199,8 @@ Enqueue bus
 
 ``enq_out_valid[k]`` is ``enq_in_valid[k]`` two edges later, always, and ``enq_out_data`` carries the word that
 arrived with it. ``enq_out_data`` holds its last word while no valid word passes, and is unknown after power-up
-until the first word has passed. The bus has no ready signal.
+until the first word has passed. In test mode all clock gates are open, and ``enq_out_data`` then carries
+``enq_in_data`` of two edges before in every cycle, whether or not a word is valid. The bus has no ready signal.
 
 Registers
 =========

@@ -110,43 +110,65 @@ package efd_bench_pkg;
     return {10'(tag), 14'(length), key};
   endfunction
 
+  // pivot rows of the masks solved last, because a key search solves one mask many times
+  localparam int PIVOT_TABLES = 64;
+  bit [73:0] cached_mask [PIVOT_TABLES];
+  bit [73:0] cached_used [PIVOT_TABLES];
+  bit [73:0] cached_hash [PIVOT_TABLES][74];
+  bit [103:0] cached_key [PIVOT_TABLES][74];
+  int cached_tables = 0;
+
   // keys are found by elimination over GF(2) because every hash is linear in the key
   function automatic bit solve_key(bit [73:0] mask, bit [73:0] target, bit [103:0] start,
                                    output bit [103:0] key);
-    bit [73:0] pivot_hash [74];
-    bit [103:0] pivot_key [74];
-    bit pivot_used [74];
+    int table_index;
     bit [73:0] residual;
-    for (int p = 0; p < 74; p++)
-      pivot_used[p] = 0;
-    for (int i = 0; i < 104; i++) begin
-      bit [73:0] row_hash;
-      bit [103:0] row_key;
-      bit placed;
-      row_hash = hash_row[i] & mask;
-      row_key = '0;
-      row_key[i] = 1'b1;
-      placed = 0;
-      for (int p = 73; p >= 0; p--) begin
-        if (!placed && row_hash[p]) begin
-          if (pivot_used[p]) begin
-            row_hash ^= pivot_hash[p];
-            row_key ^= pivot_key[p];
-          end else begin
-            pivot_used[p] = 1;
-            pivot_hash[p] = row_hash;
-            pivot_key[p] = row_key;
-            placed = 1;
+    table_index = -1;
+    for (int t = 0; t < PIVOT_TABLES && t < cached_tables; t++)
+      if (cached_mask[t] == mask)
+        table_index = t;
+    if (table_index < 0) begin
+      bit [73:0] pivot_hash [74];
+      bit [103:0] pivot_key [74];
+      bit [73:0] pivot_used;
+      pivot_used = '0;
+      for (int i = 0; i < 104; i++) begin
+        bit [73:0] row_hash;
+        bit [103:0] row_key;
+        bit placed;
+        row_hash = hash_row[i] & mask;
+        row_key = '0;
+        row_key[i] = 1'b1;
+        placed = 0;
+        for (int p = 73; p >= 0; p--) begin
+          if (!placed && row_hash[p]) begin
+            if (pivot_used[p]) begin
+              row_hash ^= pivot_hash[p];
+              row_key ^= pivot_key[p];
+            end else begin
+              pivot_used[p] = 1;
+              pivot_hash[p] = row_hash;
+              pivot_key[p] = row_key;
+              placed = 1;
+            end
           end
         end
+      end
+      table_index = cached_tables % PIVOT_TABLES;
+      cached_tables++;
+      cached_mask[table_index] = mask;
+      cached_used[table_index] = pivot_used;
+      for (int p = 0; p < 74; p++) begin
+        cached_hash[table_index][p] = pivot_hash[p];
+        cached_key[table_index][p] = pivot_key[p];
       end
     end
     residual = (target ^ hash_key(start)) & mask;
     key = start;
     for (int p = 73; p >= 0; p--)
-      if (residual[p] && pivot_used[p]) begin
-        residual ^= pivot_hash[p];
-        key ^= pivot_key[p];
+      if (residual[p] && cached_used[table_index][p]) begin
+        residual ^= cached_hash[table_index][p];
+        key ^= cached_key[table_index][p];
       end
     return residual == '0;
   endfunction
@@ -188,6 +210,11 @@ package efd_bench_pkg;
     // the place of the queue head, which moves on at every issue and returns to 0 only at a core reset
     int q_head [STAGES][NUM_BANKS];
     int scrub_row [STAGES][NUM_BANKS];
+    // banks scrub only once the zero sweep after a core reset has ended
+    bit banks_enabled;
+    // edge and queue place of the last forced scrub of each bank
+    longint forced_edge [STAGES][NUM_BANKS];
+    int forced_place [STAGES][NUM_BANKS];
 
     // flow-state entries, with the count taken after every accepted notice
     bit f_bulk [FLOWS];
@@ -261,6 +288,8 @@ package efd_bench_pkg;
           q_count[p][b] = 0;
           busy_cycles[p][b] = 0;
           scrub_row[p][b] = 0;
+          forced_edge[p][b] = -1;
+          forced_place[p][b] = -1;
         end
     endfunction
 
@@ -304,6 +333,15 @@ package efd_bench_pkg;
       for (int p = 0; p < STAGES; p++)
         for (int b = 0; b < NUM_BANKS; b++)
           q_head[p][b] = 0;
+      banks_enabled = 0;
+    endfunction
+
+    // the first scrub of every bank, an edge before the ready outputs rise
+    function void enable_banks();
+      banks_enabled = 1;
+      for (int p = 0; p < STAGES; p++)
+        for (int b = 0; b < NUM_BANKS; b++)
+          scrub_row[p][b] = (scrub_row[p][b] + 1) % ROWS;
     endfunction
 
     // descriptors accepted in an uncertain window keep only their valid, flow and tag checks
@@ -402,6 +440,8 @@ package efd_bench_pkg;
       int epoch;
       s = slot(edge_number - 4);
       epoch = epoch_ring[s] & 255;
+      if (!banks_enabled)
+        return;
       for (int p = 0; p < STAGES; p++) begin
         for (int b = 0; b < NUM_BANKS; b++) begin
           if (q_count[p][b] > 0) begin
@@ -429,6 +469,8 @@ package efd_bench_pkg;
             q_epoch[p][b][e] = epoch;
             q_count[p][b]++;
             busy_cycles[p][b] = 0;
+            forced_edge[p][b] = edge_number;
+            forced_place[p][b] = (q_head[p][b] + e) % QUEUE_DEPTH;
           end
         end
         for (int k = 0; k < LANES; k++) begin

@@ -420,6 +420,8 @@ module efd_tb;
   bit [511:0] enq_last_word [4];
   // test mode is known only once the tap has been reset
   bit enqueue_hold_checked = 0;
+  // set while test mode holds every clock gate open
+  bit enqueue_open_checked = 0;
 
   // the output holds the last word that passed, except in test mode, where every clock gate is open
   always @(posedge clk) begin
@@ -439,6 +441,9 @@ module efd_tb;
         end else if (enqueue_word_seen[k] && enq_out_data[512*k +: 512] !== enq_last_word[k]) begin
           fail($sformatf("edge %0d: enq_out_data of partition %0d changed with no valid word", edge_number, k));
           enqueue_word_seen[k] = 0;
+        end else if (enqueue_open_checked && enq_out_data[512*k +: 512] !== enq_data_history[1][512*k +: 512]) begin
+          fail($sformatf("edge %0d: enq_out_data of partition %0d in test mode differs from enq_in two edges before",
+                         edge_number, k));
         end
     end
     for (int k = 0; k < 4; k++)
@@ -449,6 +454,10 @@ module efd_tb;
     enq_valid_history[0] <= enq_in_valid;
     enq_data_history[0] <= enq_in_data;
   end
+
+  // decisions that directed cases expect, by the edge at which steer_valid shows them and the lane
+  int expected_queue [longint];
+  string expected_what [longint];
 
   // checks and the scoreboard at every clk edge
   bit core_ready_seen = 0;
@@ -530,9 +539,20 @@ module efd_tb;
     // outputs are judged once the reset has acted at an edge
     if (sb != null && edge_number > 2) begin
       sb.check_outputs(edge_number, steer_valid, steer_bulk, steer_flow, steer_tag);
+      for (int k = 0; k < LANES; k++)
+        if (expected_queue.exists(edge_number * LANES + k)) begin
+          if (steer_valid[k] !== 1'b1 || steer_bulk[k] !== expected_queue[edge_number * LANES + k][0])
+            fail($sformatf("%s: edge %0d lane %0d steer_valid %b steer_bulk %b, expected bulk %0d",
+                           expected_what[edge_number * LANES + k], edge_number, k, steer_valid[k], steer_bulk[k],
+                           expected_queue[edge_number * LANES + k]));
+          expected_queue.delete(edge_number * LANES + k);
+          expected_what.delete(edge_number * LANES + k);
+        end
       if (!rst_n) begin
         sb.core_reset();
       end else begin
+        if (!sb.banks_enabled && desc_ready === 4'hF)
+          sb.enable_banks();
         sb.step_banks(edge_number);
         sb.take_notices(edge_number, notices_taken, deq_flow);
         sb.take_descriptors(edge_number, taken, desc_data, epoch_at(edge_number), loose_window);
@@ -1467,7 +1487,12 @@ module efd_tb;
     enqueue_hold_checked = 0;
     tap_instruction(IR_TEST_MODE);
     tap_shift_dr(1, 128'h1, tap_data);
+    // every clock gate is open in test mode, so the enqueue bus passes its input with or without a valid word
+    repeat (8)
+      @(posedge clk);
+    enqueue_open_checked = 1;
     tap_shift_dr(1, 128'h1, tap_data);
+    enqueue_open_checked = 0;
     if (tap_data[0] !== 1'b1)
       fail("TEST_MODE did not capture the test mode just set");
     @(negedge tck);
@@ -1977,6 +2002,326 @@ module efd_tb;
     wait_lanes_empty();
   endtask
 
+  // a bucket that holds a count of the current epoch, as the scoreboard has it
+  function automatic bit bucket_live(bit [73:0] hash, int p);
+    bit [15:0] stage_value;
+    bit [63:0] row;
+    stage_value = stage_hash(hash, p);
+    row = sb.bucket[p][bank_of(stage_value)][row_of(stage_value)];
+    return int'(row[63:56]) == (epoch_at(edge_number) & 255) && row[55:0] != '0;
+  endfunction
+
+  // the row of a key in one stage, as a set
+  function automatic bit [ROWS-1:0] rows_of(bit [103:0] key, int p);
+    bit [ROWS-1:0] rows;
+    rows = '0;
+    rows[row_of(stage_hash(hash_key(key), p))] = 1'b1;
+    return rows;
+  endfunction
+
+  // a key in one bank of stage p
+  function automatic bit [103:0] key_in_bank(int p, int bank);
+    bit [73:0] mask;
+    bit [73:0] target;
+    mask = '0;
+    mask[16*p + 12 +: 4] = 4'hF;
+    target = '0;
+    target[16*p + 12 +: 4] = 4'(bank_top_bits(bank));
+    return key_like(mask, target);
+  endfunction
+
+  // a key in one bank of stage p, off the rows to avoid there, with no live bucket and a fresh flow on every lane
+  // that no decision in flight can still change
+  function automatic bit [103:0] idle_key(int p, int bank, bit [ROWS-1:0] avoid);
+    bit [103:0] key;
+    for (int attempt = 0; attempt < 2000; attempt++) begin
+      bit [73:0] hash;
+      bit accepted;
+      key = key_in_bank(p, bank);
+      hash = hash_key(key);
+      accepted = !avoid[row_of(stage_hash(hash, p))];
+      for (int q = 0; q < STAGES; q++)
+        if (bucket_live(hash, q))
+          accepted = 0;
+      for (int k = 0; k < LANES; k++)
+        if (!sb.flow_is_fresh(flow_of(k, hash)) || sb.f_last_accept[flow_of(k, hash)] > edge_number - LATENCY - 2)
+          accepted = 0;
+      if (accepted)
+        return key;
+    end
+    $fatal(1, "no idle key in bank %0d of stage %0d", bank, p);
+    return key;
+  endfunction
+
+  // Single updates on lane 0 move the head of one bank, so that the next entry after the given number of other
+  // issues takes the given place. The queue must be empty, and the lanes then idle for two cycles. The singles keep
+  // off the rows to avoid in that stage.
+  task automatic move_head(input int p, input int bank, input int place, input int issues, input bit [ROWS-1:0] avoid);
+    bit [103:0] key;
+    int singles;
+    do
+      key = key_in_bank(p, bank);
+    while (avoid[row_of(stage_hash(hash_key(key), p))]);
+    singles = ((place - issues - sb.q_head[p][bank]) % QUEUE_DEPTH + QUEUE_DEPTH) % QUEUE_DEPTH;
+    for (int i = 0; i < singles; i++)
+      push_descriptor(0, key, 100);
+    for (int k = 0; k < LANES; k++)
+      push_idle(k, k == 0 ? 2 : singles + 2);
+  endtask
+
+  // lets the scoreboard take the last updates, so that the bucket, flow and head states are current
+  task automatic settle_banks();
+    while (!lanes_empty())
+      @(posedge clk);
+    repeat (10)
+      @(posedge clk);
+  endtask
+
+  // A key with the reference's buckets in every stage but p, where its bucket is another. Rows and top hash bits
+  // of three stages take 30 of the hashes' 32 dimensions. The top bits do not always settle the bank, so each bank
+  // is checked.
+  function automatic bit find_alias(bit [103:0] reference, int p, output bit [103:0] alias_key);
+    bit [73:0] mask;
+    bit [73:0] reference_hash;
+    mask = '0;
+    for (int q = 0; q < STAGES; q++)
+      if (q != p) begin
+        mask[16*q +: 7] = '1;
+        mask[16*q + 13 +: 3] = '1;
+      end
+    reference_hash = hash_key(reference);
+    alias_key = reference;
+    for (int attempt = 0; attempt < 16; attempt++) begin
+      bit [103:0] key;
+      bit [73:0] hash;
+      bit accepted;
+      if (!solve_key(mask, reference_hash, random_key(), key))
+        return 0;
+      hash = hash_key(key);
+      accepted = bank_of(stage_hash(hash, p)) != bank_of(stage_hash(reference_hash, p)) ||
+                 row_of(stage_hash(hash, p)) != row_of(stage_hash(reference_hash, p));
+      for (int q = 0; q < STAGES; q++)
+        if (q != p && bank_of(stage_hash(hash, q)) != bank_of(stage_hash(reference_hash, q)))
+          accepted = 0;
+      if (accepted) begin
+        alias_key = key;
+        return 1;
+      end
+    end
+    return 0;
+  endfunction
+
+  // a key in the given bank in every stage
+  function automatic bit [103:0] key_in_bank_everywhere(int bank);
+    bit [73:0] mask;
+    bit [73:0] target;
+    mask = '0;
+    target = '0;
+    for (int p = 0; p < STAGES; p++) begin
+      mask[16*p + 12 +: 4] = 4'hF;
+      target[16*p + 12 +: 4] = 4'(bank_top_bits(bank));
+    end
+    return key_like(mask, target);
+  endfunction
+
+  // the decision of the last descriptor accepted on a lane, registered before it comes
+  task automatic expect_last_decision(input int lane, input int expected, input string what);
+    longint key;
+    key = (lane_accept_edge[lane] + LATENCY + 1) * LANES + lane;
+    if (lane_accept_edge[lane] + LATENCY + 1 <= edge_number)
+      fail($sformatf("%s: decision expected too late", what));
+    expected_queue[key] = expected;
+    expected_what[key] = what;
+  endtask
+
+  task automatic check_expected();
+    wait_lanes_empty();
+    if (expected_queue.size() != 0)
+      fail($sformatf("%0d expected decisions never came", expected_queue.size()));
+    expected_queue.delete();
+    expected_what.delete();
+  endtask
+
+  // four lanes on one bucket in one cycle add exactly their lengths, so one byte over the threshold is heavy
+  task automatic run_byte_totals();
+    int length [LANES] = '{16383, 12345, 9999, 4321};
+    bit [103:0] key;
+    set_thresholds(24'hFF_FFFF, 16383 + 12345 + 9999 + 4321 - 1);
+    for (int p = 0; p < STAGES; p++)
+      for (int bank = 0; bank < NUM_BANKS; bank++)
+        for (int place = 0; place < QUEUE_DEPTH; place++) begin
+          key = idle_key(p, bank, '0);
+          move_head(p, bank, place, 0, rows_of(key, p));
+          for (int k = 0; k < LANES; k++)
+            push_descriptor(k, key, length[k]);
+          settle_banks();
+          for (int k = 0; k < LANES; k++)
+            expect_last_decision(k, 1, "four lanes one byte over the threshold on one bucket");
+        end
+    check_expected();
+  endtask
+
+  // An entry of three updates waits behind another row and takes a fourth, and a fifth in that cycle starts a new
+  // entry. The fourth update's flow is heavy at a threshold of three only if the entry counted all four.
+  task automatic run_entry_limits();
+    bit [103:0] first;
+    bit [103:0] key;
+    bit [ROWS-1:0] avoid;
+    set_thresholds(3, 32'hFFFFFFFF);
+    for (int p = 0; p < STAGES; p++)
+      for (int bank = 0; bank < NUM_BANKS; bank++)
+        for (int place = 0; place < QUEUE_DEPTH; place++) begin
+          first = idle_key(p, bank, '0);
+          avoid = '0;
+          avoid[row_of(stage_hash(hash_key(first), p))] = 1'b1;
+          key = idle_key(p, bank, avoid);
+          move_head(p, bank, place, 1, avoid | rows_of(key, p));
+          push_descriptor(0, first, 100);
+          push_descriptor(0, key, 100);
+          for (int k = 1; k < LANES; k++)
+            push_descriptor(k, key, 100);
+          push_descriptor(1, key, 100);
+          settle_banks();
+          expect_last_decision(0, 1, "fourth update of an entry that waited");
+        end
+    check_expected();
+  endtask
+
+  // A light flow whose buckets in every stage but one are those of another flow stays in priority, also when it
+  // follows a hot bucket of its bank through the pipeline by one, two or three cycles, in every place of the queue.
+  task automatic run_stage_collisions();
+    bit [103:0] hot;
+    bit [103:0] key;
+    bit [103:0] heater;
+    bit [ROWS-1:0] avoid;
+    int distance;
+    // the light flow's own stage counts 1 packet of 100 bytes, the others 13 packets of 1300 bytes
+    set_thresholds(12, 150);
+    for (int bank = 0; bank < NUM_BANKS; bank++) begin
+      // counts of 600 packets and 60000 bytes set bits far above the light flow's own
+      hot = key_in_bank_everywhere(bank);
+      for (int i = 0; i < 150; i++)
+        for (int k = 0; k < LANES; k++)
+          push_descriptor(k, hot, 100);
+      settle_banks();
+      for (int p = 0; p < STAGES; p++)
+        for (int place = 0; place < QUEUE_DEPTH; place++) begin
+          distance = 1 + (place + p) % 3;
+          avoid = '0;
+          avoid[row_of(stage_hash(hash_key(hot), p))] = 1'b1;
+          do
+            key = idle_key(p, bank, avoid);
+          while (!find_alias(key, p, heater));
+          // the heater issues three entries in the bank when its own bucket there lies in it
+          move_head(p, bank, place, bank_of(stage_hash(hash_key(heater), p)) == bank ? 4 : 1,
+                    avoid | rows_of(key, p));
+          // the heater's entries have left the bank's pipeline before the hot bucket enters it
+          for (int i = 0; i < 12; i++)
+            push_descriptor(i % LANES, heater, 100);
+          push_idle(0, 6);
+          push_descriptor(0, hot, 100);
+          push_idle(1, 6 + distance);
+          push_descriptor(1, key, 100);
+          settle_banks();
+          expect_last_decision(1, 0,
+                       $sformatf("light flow in bank %0d of stage %0d, %0d cycles behind a hot bucket", bank, p,
+                                 distance));
+        end
+    end
+    check_expected();
+  endtask
+
+  // keys in one bank in every stage, on rows that differ from each other and from those taken in every stage
+  function automatic void draw_distinct(int bank, ref bit [ROWS-1:0] rows_taken [STAGES], output bit [103:0] key);
+    bit distinct;
+    do begin
+      key = key_in_bank_everywhere(bank);
+      distinct = 1;
+      for (int p = 0; p < STAGES; p++)
+        if (rows_taken[p][row_of(stage_hash(hash_key(key), p))])
+          distinct = 0;
+    end while (!distinct);
+    for (int p = 0; p < STAGES; p++)
+      rows_taken[p][row_of(stage_hash(hash_key(key), p))] = 1'b1;
+  endfunction
+
+  // In every bank and place, an update on the row of a forced scrub that waits behind two entries takes the one
+  // free place, because a scrub never merges. Lane 1 helps to fill the queue, lane 0 then takes the place freed by
+  // each issue with a new row, and the forced scrub comes with the 256th issue in a row. In the next cycle lane q
+  // brings the scrub row of stage q, where a merge would leave the free place to a later lane and save a drop.
+  task automatic run_scrub_row_update(input int bank, input int place);
+    bit [103:0] pool [9];
+    bit [103:0] probe;
+    bit [ROWS-1:0] rows_taken [STAGES];
+    bit [ROWS-1:0] scrub_rows [STAGES];
+    bit [73:0] mask;
+    bit [73:0] target;
+    int stream_cycles;
+    longint probe_edge;
+
+    foreach (rows_taken[p])
+      rows_taken[p] = '0;
+    foreach (pool[i])
+      draw_distinct(bank, rows_taken, pool[i]);
+
+    // the scrub takes the place of the 256th entry that issues
+    move_head(0, bank, place, SCRUB_DUE_CYCLES - 1, '0);
+
+    // the scrub rows are known once the queue is busy, and keys on them leave the pool before the scrub comes
+    stream_cycles = SCRUB_DUE_CYCLES + 1;
+    for (int i = 0; i < 3; i++)
+      push_descriptor(1, pool[6 + i], 100);
+    push_idle(1, stream_cycles - 3);
+    for (int k = 2; k < LANES; k++)
+      push_idle(k, stream_cycles);
+    for (int i = 0; i < stream_cycles; i++) begin
+      if (i == 32) begin
+        while (sb.busy_cycles[0][bank] < 8)
+          @(posedge clk);
+        foreach (scrub_rows[p]) begin
+          scrub_rows[p] = '0;
+          scrub_rows[p][sb.scrub_row[p][bank]] = 1'b1;
+          rows_taken[p] |= scrub_rows[p];
+        end
+        foreach (pool[j])
+          for (int p = 0; p < STAGES; p++)
+            if (scrub_rows[p][row_of(stage_hash(hash_key(pool[j]), p))])
+              draw_distinct(bank, rows_taken, pool[j]);
+      end
+      push_descriptor(0, pool[i % 6], 100);
+    end
+
+    for (int q = 0; q < LANES; q++) begin
+      bit distinct;
+      mask = '0;
+      target = '0;
+      for (int p = 0; p < STAGES; p++) begin
+        mask[16*p + 12 +: 4] = 4'hF;
+        target[16*p + 12 +: 4] = 4'(bank_top_bits(bank));
+      end
+      mask[16*q +: 7] = '1;
+      target[16*q +: 7] = 7'(sb.scrub_row[q][bank]);
+      do begin
+        probe = key_like(mask, target);
+        distinct = 1;
+        for (int p = 0; p < STAGES; p++)
+          if (p != q && rows_taken[p][row_of(stage_hash(hash_key(probe), p))])
+            distinct = 0;
+      end while (!distinct);
+      for (int p = 0; p < STAGES; p++)
+        if (p != q)
+          rows_taken[p][row_of(stage_hash(hash_key(probe), p))] = 1'b1;
+      push_descriptor(q, probe, 100);
+    end
+    while (lane_queue[0].size() > 0 || lane_holding[0])
+      @(posedge clk);
+    probe_edge = lane_accept_edge[0];
+    wait_lanes_empty();
+    if (sb.forced_edge[0][bank] != probe_edge + 3 || sb.forced_place[0][bank] != place)
+      fail($sformatf("bank %0d: forced scrub at edge %0d in place %0d, expected edge %0d in place %0d", bank,
+                     sb.forced_edge[0][bank], sb.forced_place[0][bank], probe_edge + 3, place));
+  endtask
+
   // directed cases
   task automatic run_directed();
     bit [103:0] key;
@@ -2386,6 +2731,27 @@ module efd_tb;
              clear_edge - lane_accept_edge[0]);
     drain_traffic_manager();
     expect_register(REG_NOTICE_ERRORS, errors_before + LANES, "notices of decisions in flight at a flow clear");
+
+    // a fresh epoch, so that no bucket holds a count of it
+    set_epoch_length(1024, 0);
+    repeat (1100)
+      @(posedge clk);
+    set_epoch_length(32'hFFFF_FFFF, 0);
+    run_byte_totals();
+    run_entry_limits();
+    run_stage_collisions();
+    drain_traffic_manager();
+    check_counters("exact bucket counts");
+
+    // updates on the row of a waiting forced scrub, with no notice that could hold a lane
+    set_thresholds(1000, 32'hFFFFFFFF);
+    traffic_manager_on = 0;
+    for (int bank = 0; bank < NUM_BANKS; bank++)
+      for (int place = 0; place < QUEUE_DEPTH; place++)
+        run_scrub_row_update(bank, place);
+    flush_traffic_manager();
+    traffic_manager_on = 1;
+    check_counters("updates on the row of a forced scrub");
   endtask
 
   // a line is held until every lane and port in it has been accepted
