@@ -505,6 +505,22 @@ An IEEE 1149.1 TAP on a 50 MHz ``tck`` holds BYPASS, IDCODE and private instruct
 BIST and read its status (32 fail bits, five done bits and a 16-bit cycle count). It starts all five engines
 through synchronizers. The block has no boundary-scan register.
 
+RTL freeze
+==========
+
+The RTL is frozen from the commit that adds this section. Its last changes reset the AXI channel with the core
+and registered the core reset beside each partition, because placement of the top left the AXI ready outputs
+13 ps and the partitions' reset pins 25 ps short (runs, "Top placement"). The review's later finding on the stage
+hashes was measured and the hashes left as they are (Euclase-EFD design review, "Later findings").
+
+At freeze the partition's die is 158.76 x 79.38 um (12,602 um2), with its core 2.16 um inside it (154.44 x 75.06
+um, 11,592 um2). After routing its cells, taps and macros take 53.1% of the core, against the 53% that sized it
+(runs, "Partition routing and first sign-off"). The top's die is 418.608 x 184.140 um (0.0771 mm2), two partitions
+wide with a spine of 100.9 um between them and two high with a channel of 11.34 um.
+
+After freeze, a change to the RTL needs a reason from a report, a review or a failing test, given in its commit
+message and in a record in runs/.
+
 Targets
 =======
 

@@ -13,6 +13,8 @@ top                    placement  -24.8       -63.3        +2.4       not run   
 partition, 6 banks     sign-off   +24.1       0            -43.7      0         0      4,333 cells    part_route_signoff
 partition, scan fixed  sign-off   +22.5       0            +9.0       0         0      4,420 cells    part_route_signoff
 top                    route      +16.5 (GR)  0 (GR)       not read   2 tracks  13     not read       top_route
+top, ECO               sign-off   +21.9       0            +10.4      2 tracks  0      7,561 cells    top_signoff
+partition, final bench sign-off   +22.5       0            +9.0       0         0      4,420 cells    top_signoff
 =====================  =========  ==========  ===========  =========  ========  =====  =============  ==========
 
 Figures marked (GR) are the flow's own report after global route, not sign-off's.

@@ -1,5 +1,7 @@
 include = ["signoff/efd_top.limits.toml", "signoff/efd_top_bumps.toml"]
 design = "design.json"
+# the timing audits of the flat top take about 80 minutes a mode on one thread
+patience = 8
 
 [vars]
 # the partition's views; CI judges the top early against views of the placed partition
