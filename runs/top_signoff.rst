@@ -59,8 +59,9 @@ with ``scan_en`` where the chains are stitched.
 
 ``crossings``: the test-mode entry matched nothing, since every mode holds test mode by case analysis; narrowed
 to the BIST run bit, it passed in a run of that check alone (build/signoff/efd_top.crossings). The other item
-stays: in mbist mode the reset from ``rst_n`` is taken to start at ``line_valid[10][0]``, which feeds more
-than one flop. The same register passes in func mode, and the cause is not found yet.
+stays: in mbist mode the reset from ``rst_n`` is taken to reach 1,046 registers directly, ``line_valid[10][0]``
+first, and each is then judged as a synchronizer's first stage that feeds more than one flop. The same
+registers pass in func mode, and the cause is not found yet.
 
 ``coverage``: the directed run failed under coverage on a bench check that was being changed during the run
 ("light flow ... 3 cycles behind a hot bucket"). The bench and coverage checks were run again on the final

@@ -23,7 +23,7 @@ configuration of ab37658) fails four checks, which stand in signoff/pending with
 |---|---|---|
 | ir | 3.97% on VDD and 4.34% on VSS, at most 2% | The worst nodes are where the solver puts each partition's current, one node on each M6 supply pin at the partition's centre, about 6 mA a node on a 0.288 um stripe. Cells of the south port strip under the left partitions also reach 2.1%. The top's grid needs straps over the partition centres and a denser strip grid. |
 | equiv, rtl | 16 of 4,012 macro inputs differ: the partitions' `scan_in` pins | The chains drive those pins in the layout, where the RTL ties them to 0, and an inserted-logic entry can name only the top's ports. The random runs of rtl then leave 383 registers undecided. Gating the pins with `scan_en` where the chains are stitched is the fix. |
-| crossings | 10 of 11 items; in mbist mode the reset from `rst_n` is taken to start at `line_valid[10][0]`, which feeds more than one flop | Not found yet. The same register passes in func mode. |
+| crossings | 10 of 11 items; in mbist mode the reset from `rst_n` is taken to reach 1,046 registers directly (`line_valid[10][0]` first), each then a synchronizer's first stage that feeds more than one flop | Not found yet. The same registers pass in func mode. |
 
 Timing passes in every mode and corner at the top, as do routing, DRC, LVS, the grid, power, gate simulation
 and mutants. The timing audits behind clocks, sdc, constrained and exceptions ran past the command's 60-minute
