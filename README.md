@@ -67,7 +67,9 @@ The test command, which `.ci/run` calls, is
 It runs the sign-off command's lock, design, bench, coverage and mutant checks, takes the partition through
 placement, proves the placed netlist equal to the RTL, runs the early sign-off of constraints on both levels
 and checks the placed partition against the floorplan and scan targets. CI synthesizes the top in a folder of
-its own against the placed partition's views, so it routes nothing. @CI_TIME@
+its own against the placed partition's views, so it routes nothing. From an empty build folder and an empty
+HOME, `.ci/run` passed in 37 minutes at commit 7bd841a, on a machine shared with a sign-off run. That is over its
+20-minute aim: the mutant runs take about 16 minutes and coverage of both levels about 11.
 
 `make signoff` builds both levels from the committed files to GDS and views, runs the sign-off command on each
 and then the project's own checks (`make checks`): the four-state reset check on the RTL, the synthesized top
