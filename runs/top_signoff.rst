@@ -69,7 +69,9 @@ bench (build/signoff/efd_top.cov).
 
 ``clocks``, ``sdc``, ``constrained``, ``exceptions``: each mode's timing audit of the flat top ran on one thread
 for 20 to 80 minutes, past the 60-minute limit. The configuration now sets ``patience = 8``, and the four
-checks were started again alone (build/signoff/efd_top.audit).
+checks were started again alone (build/signoff/efd_top.audit). After 75 minutes the func, mbist and shift
+audits were still running, each on one thread, and capture's had not started, so no figure of that run exists.
+Each audit writes a line for every endpoint, and the flat top has about four times the partition's.
 
 ``levels``: the partition's own whole run did not pass at the time.
 
