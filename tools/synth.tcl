@@ -23,6 +23,9 @@ read_sdc -read_dir $::env(SYNTH_SDC_DIR) $::env(SYNTH_SDC)
 # an always-enabled clock gate would be swept
 set_dont_touch [get_cells -hierarchical -filter "ref_name =~ ICGx1_*"]
 
+# the reset synchronizers' bypass muxes are written in kit cells and stay as written
+set_dont_touch [get_cells -hierarchical -filter "ref_name =~ AO22x1_* || ref_name =~ INVx1_*"]
+
 synthesize -effort $::env(SYNTH_EFFORT)
 
 set reports $::env(SYNTH_REPORTS)
