@@ -19,6 +19,22 @@ module efd_reset_sync (
     end
   end
 
-  assign reset_n_out = test_mode ? reset_n_in : stable;
+  // The bypass mux is built from kit cells and kept through synthesis. Left to synthesis it became an OA222
+  // with the redundant term (stable | reset_n_in), which carries the raw reset past the synchronizer in
+  // structure, although never in value, while test mode is clear.
+  wire functional;
+
+  INVx1_ASAP7_75t_R u_mode_inv (
+    .A (test_mode),
+    .Y (functional)
+  );
+
+  AO22x1_ASAP7_75t_R u_bypass (
+    .A1 (test_mode),
+    .A2 (reset_n_in),
+    .B1 (functional),
+    .B2 (stable),
+    .Y  (reset_n_out)
+  );
 
 endmodule
