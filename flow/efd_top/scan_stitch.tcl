@@ -1,10 +1,11 @@
 # the flow sources this inside a procedure, and the procedures below share these
-global block dbu lockup_master lockups
+global block dbu lockup_master gate_master lockups
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set die_width [expr {double([[$block getDieArea] xMax]) / $dbu}]
 set lockup_master [[ord::get_db] findMaster DLLx1_ASAP7_75t_R]
+set gate_master [[ord::get_db] findMaster AND2x2_ASAP7_75t_R]
 set lockups 0
 
 proc port_net {name} {
@@ -138,6 +139,8 @@ foreach quarter $quarters partition [lsort -integer [dict keys $partitions]] {
   }
 }
 
+set scan_enable [port_net scan_en]
+
 # chain i: scan_in[i], the top segment, a latch into the partition chain, and out of the partition to scan_out[i]
 set report_lines {}
 for {set chain 0} {$chain < $chains} {incr chain} {
@@ -185,7 +188,17 @@ for {set chain 0} {$chain < $chains} {incr chain} {
     }
   }
   set entry_net [add_lockup "scan_lockup_${chain}_in" $previous_net $previous_clock $previous_x $previous_y]
-  $scan_in connect $entry_net
+
+  # The chain enters the partition through a gate that scan_en opens, so that in functional mode the
+  # partition's scan input stays low, as its tie held it before stitching.
+  set gate [odb::dbInst_create $block $gate_master "scan_gate_${chain}"]
+  [$gate findITerm A] connect $entry_net
+  [$gate findITerm B] connect $scan_enable
+  $gate setLocation [expr {round($previous_x * $dbu)}] [expr {round($previous_y * $dbu)}]
+  $gate setPlacementStatus PLACED
+  set gated_net [odb::dbNet_create $block "scan_gate_${chain}_y"]
+  [$gate findITerm Y] connect $gated_net
+  $scan_in connect $gated_net
 
   # scan_out[i] was tied low, perhaps behind a port buffer: the partition's chain output takes the tie's place
   set out_net [port_net "scan_out\[$chain\]"]
