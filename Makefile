@@ -23,21 +23,29 @@ ci-early-top:
 lock:
 	$(SIGNOFF) lock
 
+# The specification counts each flow-state macro at 2 mW, which the sign-off configuration adds to every
+# instance, so sign-off reads the kit's view of the macro without its own internal power.
+MACRO_POWER_VIEW := build/macro_views/fakeregfile_128x64.lib
+
+$(MACRO_POWER_VIEW): $(ASAP7_DIR)/lib/NLDM/fakeregfile_128x64.lib scripts/macro_power_view.py
+	@mkdir -p $(@D)
+	python3 scripts/macro_power_view.py $< $@
+
 # the bench, design description and mutants of each level
 front: front-top front-part
 
-front-top:
+front-top: $(MACRO_POWER_VIEW)
 	$(SIGNOFF) run signoff/efd_top.toml -j $(SIGNOFF_CORES) --only lock,design,bench,coverage,mutants \
 	  --out $(SIGNOFF_OUT)/efd_top.front
 
-front-part:
+front-part: $(MACRO_POWER_VIEW)
 	$(SIGNOFF) run signoff/efd_part.toml -j $(SIGNOFF_CORES) --only lock,design,coverage \
 	  --out $(SIGNOFF_OUT)/efd_part.front
 
 # constraints and taps before routing, on the placed partition and the top's netlist
 early: early-part early-top
 
-early-part: $(PART_BUILD)/placed.def
+early-part: $(PART_BUILD)/placed.def $(MACRO_POWER_VIEW)
 	$(SIGNOFF) run signoff/efd_part.toml -j $(SIGNOFF_CORES) --early $< --out $(SIGNOFF_OUT)/efd_part.early
 
 # the top is judged against views of the placed partition, with placement parasitics
@@ -46,7 +54,7 @@ PLACED_VIEWS := build/efd_part/placed_views
 efd_part-placed-views: $(PART_RESULTS)/3_place.odb
 	$(MAKE) efd_part-views PART_VIEWS=$(PROJECT_ROOT)/$(PLACED_VIEWS) PART_VIEW_SOURCE=$(PART_RESULTS)/3_place.odb PART_VIEW_SPEF=
 
-early-top: $(TOP_BUILD)/synth.v efd_part-placed-views
+early-top: $(TOP_BUILD)/synth.v efd_part-placed-views $(MACRO_POWER_VIEW)
 	$(SIGNOFF) run signoff/efd_top.toml -j $(SIGNOFF_CORES) --early $< -D part_views=$(PLACED_VIEWS) --out $(SIGNOFF_OUT)/efd_top.early
 
 # floorplan and scan targets on the placed partition
@@ -60,7 +68,7 @@ model:
 
 # every level from the committed files to GDS, then the sign-off command on each and the project's checks;
 # a level that fails does not stop the next, but the target fails at the end
-signoff: efd_part-final efd_part-views efd_top-final
+signoff: efd_part-final efd_part-views efd_top-final $(MACRO_POWER_VIEW)
 	@status=0; \
 	$(SIGNOFF) run signoff/efd_part.toml -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/efd_part || status=1; \
 	$(SIGNOFF) run signoff/efd_top.toml -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/efd_top || status=1; \

@@ -46,9 +46,12 @@ name = ["scan_out"]
 modes = ["shift"]
 output_ns = [0.0, 4.5]
 
+# The macro counts the specification's 2 mW alone: its view is the kit's, less the internal power groups
+# (scripts/macro_power_view.py), and [power] adds the 2 mW to each instance.
 [[macro]]
 name = "fakeregfile_128x64"
 model = ["sim/fakeregfile_128x64.v"]
+lib = { slow = "build/macro_views/fakeregfile_128x64.lib", typical = "build/macro_views/fakeregfile_128x64.lib", fast = "build/macro_views/fakeregfile_128x64.lib" }
 
 [[inserted]]
 hold = { scan_en = 0 }

@@ -1,0 +1,7 @@
+library (powerless) {
+  cell (macro) {
+    pin (CLK) {
+      direction : input;
+    }
+  }
+}
