@@ -92,13 +92,16 @@ $(TOP_BUILD)/place_report.txt: $(TOP_RESULTS)/3_place.odb $(PROJECT_ROOT)/flow/e
 TOP_IR_VOLTS ?= 0.70
 TOP_BUMP_PITCH ?= 50
 TOP_BUMP_PAD ?= 16
+# Eight columns, centred on the die, put one within 5 um of each partition's centre line, where sign-off
+# draws the partition's current; the nine that would fit leave those lines 20 um from the nearest column.
+TOP_BUMP_COLUMNS ?= 8
 TOP_PARTITION_MW ?= 31
 
 $(TOP_BUILD)/ir_report.txt: $(TOP_RESULTS)/3_place.odb $(PROJECT_ROOT)/flow/efd_top/ir_drop.tcl $(PART_VIEWS)/efd_part_typical.lib
 	@mkdir -p $(TOP_BUILD)/ir
 	IR_LIBS="$(PART_LIBS_typical) $(PART_VIEWS)/efd_part_typical.lib" IR_DB=$< IR_SDC=$(TOP_SDC) \
 	IR_DIR=$(TOP_BUILD)/ir REPORT=$@ PLATFORM_DIR=$(ASAP7_DIR) IR_VOLTS=$(TOP_IR_VOLTS) \
-	BUMP_PITCH=$(TOP_BUMP_PITCH) BUMP_PAD=$(TOP_BUMP_PAD) IR_PARTITION_MW=$(TOP_PARTITION_MW) \
+	BUMP_PITCH=$(TOP_BUMP_PITCH) BUMP_PAD=$(TOP_BUMP_PAD) BUMP_COLUMNS=$(TOP_BUMP_COLUMNS) IR_PARTITION_MW=$(TOP_PARTITION_MW) \
 	$(PNR_RUN) $(PROJECT_ROOT)/flow/efd_top/ir_drop.tcl > $(TOP_BUILD)/ir/ir.log 2>&1 || \
 	{ tail -20 $(TOP_BUILD)/ir/ir.log; exit 1; }
 

@@ -125,6 +125,9 @@ if {$level eq "top"} {
   set pitch $::env(IR_BUMP_PITCH)
   set pad $::env(IR_BUMP_PAD)
   set columns [expr {int(($die_width - $pad) / $pitch) + 1}]
+  if {[info exists ::env(IR_BUMP_COLUMNS)] && $::env(IR_BUMP_COLUMNS) ne ""} {
+    set columns $::env(IR_BUMP_COLUMNS)
+  }
   set rows [expr {int(($die_height - $pad) / $pitch) + 1}]
   set x0 [expr {($die_width - ($columns - 1) * $pitch) / 2}]
   set y0 [expr {($die_height - ($rows - 1) * $pitch) / 2}]

@@ -160,7 +160,7 @@ ir-report:
 	@cat $(IR_BUILD)/efd_part.txt
 	$(IR_SETTINGS) IR_LEVEL=top IR_DB=$(IR_TOP_DB) IR_SPEF=$(IR_TOP_SPEF) \
 	  IR_LIBS="$(PART_LIBS_typical) $(PART_VIEWS)/efd_part_typical.lib" IR_SDC=$(TOP_SDC) IR_LIMIT_PCT=2.5 \
-	  IR_PARTITION_REPORT=$(IR_BUILD)/efd_part.txt IR_BUMP_PITCH=50 IR_BUMP_PAD=16 \
+	  IR_PARTITION_REPORT=$(IR_BUILD)/efd_part.txt IR_BUMP_PITCH=50 IR_BUMP_PAD=16 IR_BUMP_COLUMNS=8 \
 	  IR_DIR=$(IR_BUILD)/efd_top IR_REPORT=$(IR_BUILD)/efd_top.txt \
 	  $(PNR_RUN) $(PROJECT_ROOT)/scripts/ir_report.tcl > $(IR_BUILD)/efd_top.log 2>&1 || \
 	{ tail -20 $(IR_BUILD)/efd_top.log; exit 1; }

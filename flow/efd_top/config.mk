@@ -55,7 +55,9 @@ export PDN_TCL = $(EFD_TOP_FLOW)/pdn.tcl
 export PDN_M3_STRAPS = 0.09 0.072 2.7 0.3
 export PDN_MACRO_M5_STRAPS = 0.12 0.072 2.7 1.0
 export PDN_M6_STRAPS = 0.288 0.096 2.7 0.513
-export PDN_M7_STRAPS = 0.544 0.192 5.4 2.0
+# Each partition's supply current enters its M6 pins at their centres, so the M7 pairs stand on either side
+# of the partitions' centre lines, 0.15 and 0.59 um away in both columns.
+export PDN_M7_STRAPS = 0.544 0.192 5.4 3.628
 export PDN_M8_STRAPS = 2.0 1.0 6.0 1.0
 export PDN_M9_STRAPS = 2.0 1.0 6.0 1.0
 

@@ -48,6 +48,9 @@ report_power > $out/power.txt
 set pitch $::env(BUMP_PITCH)
 set pad $::env(BUMP_PAD)
 set columns [expr {int(($die_width - $pad) / $pitch) + 1}]
+if {[info exists ::env(BUMP_COLUMNS)] && $::env(BUMP_COLUMNS) ne ""} {
+  set columns $::env(BUMP_COLUMNS)
+}
 set rows [expr {int(($die_height - $pad) / $pitch) + 1}]
 set x0 [expr {($die_width - ($columns - 1) * $pitch) / 2}]
 set y0 [expr {($die_height - ($rows - 1) * $pitch) / 2}]
