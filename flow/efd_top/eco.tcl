@@ -168,8 +168,10 @@ extract_corners 5_4_eco_before
 puts "eco: markers left on $markers nets; before, [slack_line]"
 
 # Hold and setup misses are repaired in place: repaired and moved cells lose their wires, which are routed
-# again from incremental guides, and the fillers come back afterwards.
-if {[worst_slack -max] < 0 || [worst_slack -min] < 0 || [rule_misses] > 0} {
+# again from incremental guides, and the fillers come back afterwards. The repair keeps setup slack in hand,
+# since the rerouted nets have cost up to 30 ps of setup; a round that still misses is followed by another.
+set eco_setup_margin 15
+for {set round 1} {$round <= 3 && ([worst_slack -max] < 0 || [worst_slack -min] < 0 || [rule_misses] > 0)} {incr round} {
   set before {}
   foreach inst [$block getInsts] {
     dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
@@ -180,7 +182,7 @@ if {[worst_slack -max] < 0 || [worst_slack -min] < 0 || [rule_misses] > 0} {
   unset_case_analysis $test_mode_pins
   repair_design
   set_case_analysis 1 $test_mode_pins
-  repair_timing -setup_margin 0 -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+  repair_timing -setup_margin $eco_setup_margin -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
   detailed_placement
 
   set touched {}
@@ -202,7 +204,7 @@ if {[worst_slack -max] < 0 || [worst_slack -min] < 0 || [rule_misses] > 0} {
       odb::dbWire_destroy [$net getWire]
     }
   }
-  puts "eco: [dict size $touched] nets routed again"
+  puts "eco: timing round $round, [dict size $touched] nets routed again"
   global_route -end_incremental
   source $::env(EFD_TOP_FLOW)/detail_route.tcl
   detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -droute_end_iter 64 -verbose 1
@@ -213,7 +215,8 @@ if {[worst_slack -max] < 0 || [worst_slack -min] < 0 || [rule_misses] > 0} {
   orfs_write_sdc $::env(RESULTS_DIR)/5_route.sdc
 
   extract_corners 5_4_eco_after
-  puts "eco: after, [slack_line]"
-} else {
+  puts "eco: after timing round $round, [slack_line]"
+}
+if {$round == 1} {
   puts "eco: timing met on extracted wires, nothing to repair"
 }
