@@ -1064,6 +1064,24 @@ module efd_tb;
     return key;
   endfunction
 
+  // a flow-state row, searched from the preferred one, whose entries on one side are fresh on every lane
+  function automatic int fresh_row(int side, int preferred);
+    for (int step = 0; step < ROWS; step++) begin
+      int row;
+      bit accepted;
+      row = (preferred + step) % ROWS;
+      accepted = 1;
+      for (int k = 0; k < LANES; k++)
+        for (int e = 0; e < 4; e++)
+          if (!sb.flow_is_fresh(k * 1024 + 512 * side + 4 * row + e))
+            accepted = 0;
+      if (accepted)
+        return row;
+    end
+    $fatal(1, "no flow-state row with fresh entries on side %0d", side);
+    return preferred;
+  endfunction
+
   // the top four bits of a stage hash that keep it in one bank
   function automatic int bank_top_bits(int bank);
     for (int top = 0; top < 16; top++)
@@ -2055,13 +2073,14 @@ module efd_tb;
 
   // Single updates on lane 0 move the head of one bank, so that the next entry after the given number of other
   // issues takes the given place. The queue must be empty, and the lanes then idle for two cycles. The singles keep
-  // off the rows to avoid in that stage.
-  task automatic move_head(input int p, input int bank, input int place, input int issues, input bit [ROWS-1:0] avoid);
+  // off the rows to avoid in that stage, and off the lane 0 flow given (-1 for none), whose count they would raise.
+  task automatic move_head(input int p, input int bank, input int place, input int issues, input bit [ROWS-1:0] avoid,
+                           input int kept_flow);
     bit [103:0] key;
     int singles;
     do
       key = key_in_bank(p, bank);
-    while (avoid[row_of(stage_hash(hash_key(key), p))]);
+    while (avoid[row_of(stage_hash(hash_key(key), p))] || key_flow(0, key) == kept_flow);
     singles = ((place - issues - sb.q_head[p][bank]) % QUEUE_DEPTH + QUEUE_DEPTH) % QUEUE_DEPTH;
     for (int i = 0; i < singles; i++)
       push_descriptor(0, key, 100);
@@ -2151,7 +2170,7 @@ module efd_tb;
       for (int bank = 0; bank < NUM_BANKS; bank++)
         for (int place = 0; place < QUEUE_DEPTH; place++) begin
           key = idle_key(p, bank, '0);
-          move_head(p, bank, place, 0, rows_of(key, p));
+          move_head(p, bank, place, 0, rows_of(key, p), key_flow(0, key));
           for (int k = 0; k < LANES; k++)
             push_descriptor(k, key, length[k]);
           settle_banks();
@@ -2174,8 +2193,11 @@ module efd_tb;
           first = idle_key(p, bank, '0);
           avoid = '0;
           avoid[row_of(stage_hash(hash_key(first), p))] = 1'b1;
-          key = idle_key(p, bank, avoid);
-          move_head(p, bank, place, 1, avoid | rows_of(key, p));
+          // a key on the flow of the first would find its count raised
+          do
+            key = idle_key(p, bank, avoid);
+          while (key_flow(0, key) == key_flow(0, first));
+          move_head(p, bank, place, 1, avoid | rows_of(key, p), key_flow(0, key));
           push_descriptor(0, first, 100);
           push_descriptor(0, key, 100);
           for (int k = 1; k < LANES; k++)
@@ -2214,7 +2236,7 @@ module efd_tb;
           while (!find_alias(key, p, heater));
           // the heater issues three entries in the bank when its own bucket there lies in it
           move_head(p, bank, place, bank_of(stage_hash(hash_key(heater), p)) == bank ? 4 : 1,
-                    avoid | rows_of(key, p));
+                    avoid | rows_of(key, p), -1);
           // the heater's entries have left the bank's pipeline before the hot bucket enters it
           for (int i = 0; i < 12; i++)
             push_descriptor(i % LANES, heater, 100);
@@ -2265,7 +2287,7 @@ module efd_tb;
       draw_distinct(bank, rows_taken, pool[i]);
 
     // the scrub takes the place of the 256th entry that issues
-    move_head(0, bank, place, SCRUB_DUE_CYCLES - 1, '0);
+    move_head(0, bank, place, SCRUB_DUE_CYCLES - 1, '0, -1);
 
     // the scrub rows are known once the queue is busy, and keys on them leave the pool before the scrub comes
     stream_cycles = SCRUB_DUE_CYCLES + 1;
@@ -2560,10 +2582,13 @@ module efd_tb;
     mask = '0;
     mask[73:64] = '1;
     for (int side = 0; side < 2; side++) begin
+      int row;
+      // the earlier sections leave random flows bulk, so the row is moved on past any of them
+      row = fresh_row(side, 50);
       traffic_manager_on = 0;
       for (int k = 0; k < LANES; k++)
         for (int e = 0; e < 4; e++) begin
-          target[73:64] = {1'(side), 7'd50, 2'(e)};
+          target[73:64] = {1'(side), 7'(row), 2'(e)};
           fold_keys[4 * k + e] = fresh_key(k, mask, target);
         end
       for (int k = 0; k < LANES; k++)
