@@ -91,7 +91,7 @@ handoff: efd_part-final efd_part-views efd_top-final
 	cp $(TOP_FINAL).v $(HANDOFF)/efd_top/efd_top.v
 	cp $(TOP_FINAL).spef $(HANDOFF)/efd_top/efd_top.spef
 	cp sdc/efd_top.sdc $(HANDOFF)/efd_top/
-	cd $(HANDOFF) && find . -type f | sort | xargs sha256sum > MANIFEST
+	cd $(HANDOFF) && find . -type f ! -name 'MANIFEST*' | sort | xargs sha256sum > MANIFEST.tmp && mv MANIFEST.tmp MANIFEST
 
 clean:
 	rm -rf build/efd_part build/efd_top build/signoff
