@@ -240,6 +240,19 @@ module efd_tb;
     return item;
   endfunction
 
+  // a lane that sends one key at every edge but one in 128, so that its banks have one free read slot in 128
+  bit [LANES-1:0] busy_lanes = '0;
+  bit [103:0] busy_key [LANES];
+
+  function automatic lane_item_t busy_item(int lane);
+    lane_item_t item;
+    item.valid = (edge_number + 1) % ROWS != 0;
+    item.data = '0;
+    if (item.valid)
+      item.data = next_descriptor(lane, busy_key[lane], 64);
+    return item;
+  endfunction
+
   task automatic push_descriptor(input int lane, input bit [103:0] key, input int length);
     lane_item_t item;
     item.valid = 1;
@@ -274,6 +287,8 @@ module efd_tb;
               item = lane_queue[k].pop_front();
             else if (generator_mode != 0)
               item = generate_item(k);
+            else if (busy_lanes[k])
+              item = busy_item(k);
             lane_holding[k] = item.valid;
             lane_word[k] = item.data;
           end
@@ -1292,7 +1307,13 @@ module efd_tb;
     int returning_flow;
     int return_epoch;
     longint target_edge;
-    cycle_limit = 420000;
+    int busy_banks [2] = '{2, 3};
+    bit [103:0] idle_keys [2][2];
+    bit [ROWS-1:0] rows_taken [STAGES];
+    bit [103:0] after_abort [2 * LANES];
+    bit [127:0] tap_data;
+    longint wrap_edge;
+    cycle_limit = 700000;
     set_thresholds(8, 32'hFFFF_FFFF);
     set_epoch_length(1024, 24);
 
@@ -1329,10 +1350,41 @@ module efd_tb;
     // a bucket idle for exactly 256 epochs is scrubbed before its flow returns
     returning = random_key();
     returning_flow = key_flow(3, returning);
+
+    // The same holds in two banks that stay busy throughout but for one free read slot in 128 cycles, so that
+    // their scrubs move on one row at a time. Each busy lane's flow is made bulk first, from a count that
+    // another lane raised, so that its decisions no longer depend on the thresholds or the epoch boundaries.
+    foreach (rows_taken[p]) begin
+      rows_taken[p] = '0;
+      rows_taken[p][row_of(stage_hash(hash_key(returning), p))] = 1'b1;
+    end
+    foreach (busy_banks[i]) begin
+      do
+        draw_distinct(busy_banks[i], rows_taken, busy_key[i]);
+      while (!sb.flow_is_fresh(key_flow(i, busy_key[i])));
+      for (int v = 0; v < 2; v++)
+        do
+          draw_distinct(busy_banks[i], rows_taken, idle_keys[i][v]);
+        while (!sb.flow_is_fresh(key_flow(3, idle_keys[i][v])) || key_flow(3, idle_keys[i][v]) == returning_flow);
+    end
+    epoch_guard = 0;
     wait_epoch_offset(100);
+    foreach (busy_banks[i]) begin
+      for (int n = 0; n < 9; n++)
+        push_descriptor(2 + i, busy_key[i], 100);
+      push_idle(i, 12);
+      push_descriptor(i, busy_key[i], 100);
+      for (int v = 0; v < 2; v++)
+        for (int n = 0; n < 8; n++)
+          push_descriptor(2, idle_keys[i][v], 100);
+    end
     for (int i = 0; i < 20; i++)
       push_descriptor(3, returning, 500);
     wait_lanes_empty();
+    foreach (busy_banks[i])
+      if (!sb.flow_is_bulk(key_flow(i, busy_key[i])))
+        fail($sformatf("busy flow on lane %0d is not bulk", i));
+    busy_lanes = 2'b11;
     return_epoch = epoch_at(edge_number) + 256;
     drain_traffic_manager();
     if (sb.flow_count(returning_flow) != 0 || sb.flow_is_bulk(returning_flow))
@@ -1343,13 +1395,23 @@ module efd_tb;
     while (edge_number < target_edge - 1000)
       repeat (1000)
         @(posedge clk);
+    // the busy lanes stop once the return epoch has begun, when the idle rows carry the current tag again
+    while (edge_number < target_edge - 400)
+      @(posedge clk);
+    busy_lanes = '0;
+    epoch_guard = 24;
     enqueue_idle = 0;
     check_epoch_register("256 epochs later");
     while (edge_number < target_edge)
       @(posedge clk);
     push_descriptor(3, returning, 500);
+    foreach (idle_keys[i, v])
+      push_descriptor(3, idle_keys[i][v], 100);
     wait_lanes_empty();
     expect_decision(returning_flow, 0, "flow returning after 256 epochs");
+    foreach (idle_keys[i, v])
+      expect_decision(key_flow(3, idle_keys[i][v]), 0,
+                      $sformatf("flow returning after 256 epochs to busy bank %0d", busy_banks[i]));
 
     // a flow clear ends the lost state
     flow_clear(1);
@@ -1361,6 +1423,44 @@ module efd_tb;
     wait_lanes_empty();
     expect_decision(lost_flow, 1, "former lost entry after a flow clear");
     check_counters("after the flow clear");
+
+    // A BIST run aborted in the last epoch before the tag wraps leaves rows of ones, whose tag is then current,
+    // so only the sweep after the abort keeps new flows in priority. The abort comes 256 cycles after the engines
+    // start, when the second March element has just written ones into every row.
+    drain_traffic_manager();
+    enqueue_idle = 1;
+    wrap_edge = epoch_start + longint'(((epoch_at(edge_number) + 1) | 255) - epoch_base) * epoch_length;
+    while (edge_number < wrap_edge - 2000)
+      repeat (1000)
+        @(posedge clk);
+    enqueue_idle = 0;
+    tap_reset();
+    tap_instruction(IR_MBIST_RUN);
+    while (edge_number < wrap_edge - 330)
+      @(posedge clk);
+    tap_shift_dr(1, 128'h1, tap_data);
+    wait_ready_low("BIST before the tag wraps");
+    flush_traffic_manager();
+    repeat (254)
+      @(posedge clk);
+    trst_n = 0;
+    @(negedge tck);
+    #5ns;
+    trst_n = 1;
+    tap_reset();
+    resume_after_sweep("after a BIST abort before the tag wraps");
+    for (int k = 0; k < LANES; k++)
+      for (int i = 0; i < 2; i++) begin
+        after_abort[2 * k + i] = fresh_key(k, '0, '0);
+        push_descriptor(k, after_abort[2 * k + i], 100);
+      end
+    wait_lanes_empty();
+    if (epoch_at(edge_number) % 256 != 255)
+      fail($sformatf("BIST abort test ended in epoch %0d, not in the last before the tag wraps",
+                     epoch_at(edge_number)));
+    for (int i = 0; i < 2 * LANES; i++)
+      expect_decision(key_flow(i / 2, after_abort[i]), 0, "new flow after a BIST abort in epoch 255");
+    check_counters("after a BIST abort");
 
     // byte counts saturate at 32 bits, where a wrapped count would fall below the threshold
     set_epoch_length(32'hFFFF_FFFF, 0);
