@@ -66,13 +66,15 @@ equivalence: efd_part-equiv
 model:
 	$(MAKE) -C model model
 
-# every level from the committed files to GDS, then the sign-off command on each and the project's checks;
+# every level from the committed files to GDS, then the sign-off command on each, the project's checks, the
+# clock reports and the layout pictures;
 # a level that fails does not stop the next, but the target fails at the end
 signoff: efd_part-final efd_part-views efd_top-final $(MACRO_POWER_VIEW)
 	@status=0; \
 	$(SIGNOFF) run signoff/efd_part.toml -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/efd_part || status=1; \
 	$(SIGNOFF) run signoff/efd_top.toml -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/efd_top || status=1; \
 	$(MAKE) -k checks || status=1; \
+	$(MAKE) -k efd_part-clock-report efd_top-clock-report efd_part-final-image || status=1; \
 	exit $$status
 
 # hand-off views of both levels: GDS, LEF, Liberty, netlist, parasitics and constraints
