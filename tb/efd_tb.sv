@@ -1301,6 +1301,8 @@ module efd_tb;
   task automatic run_aging();
     bit [103:0] steady;
     bit [103:0] lost_key;
+    bit [73:0] lost_mask;
+    bit [73:0] lost_target;
     bit [103:0] returning;
     bit [103:0] hammer;
     int lost_flow;
@@ -1317,12 +1319,17 @@ module efd_tb;
     set_thresholds(8, 32'hFFFF_FFFF);
     set_epoch_length(1024, 24);
 
-    // a count held outstanding reaches 8191 and is lost
-    lost_key = random_key();
-    lost_flow = key_flow(2, lost_key);
+    // a count held outstanding reaches 8191 and is lost, in entry 2 of macro 0
+    lost_mask = '0;
+    lost_mask[73] = 1'b1;
+    lost_mask[65:64] = 2'b11;
+    lost_target = '0;
+    lost_target[65:64] = 2'd2;
+    lost_key = fresh_key(0, lost_mask, lost_target);
+    lost_flow = key_flow(0, lost_key);
     held_flow = lost_flow;
     for (int i = 0; i < COUNT_LOST + 20; i++)
-      push_descriptor(2, lost_key, 100);
+      push_descriptor(0, lost_key, 100);
     wait_lanes_empty();
     if (!sb.flow_is_lost(lost_flow))
       fail("the held flow did not reach the lost count");
@@ -1338,8 +1345,8 @@ module efd_tb;
       push_descriptor(1, steady, 900);
       push_idle(1, 15);
       if (i % 4 == 0) begin
-        push_descriptor(2, lost_key, 900);
-        push_idle(2, 63);
+        push_descriptor(0, lost_key, 900);
+        push_idle(0, 63);
       end
     end
     wait_lanes_empty();
@@ -1417,8 +1424,8 @@ module efd_tb;
     flow_clear(1);
     wait_epoch_offset(100);
     for (int i = 0; i < 12; i++) begin
-      push_descriptor(2, lost_key, 900);
-      push_idle(2, 63);
+      push_descriptor(0, lost_key, 900);
+      push_idle(0, 63);
     end
     wait_lanes_empty();
     expect_decision(lost_flow, 1, "former lost entry after a flow clear");
