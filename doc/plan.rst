@@ -448,7 +448,11 @@ Top, bumps to partition pins and spine cells  2.0%     14.0 mV    203 mA
 ============================================  =======  =========  =======
 
 The top's grid is fed from bumps on a 50 um pitch, modelled as feed areas over each whole bump pad, with wide M8
-and M9 straps and multi-cut vias. IR drop is checked at the first placement of each level, and
+and M9 straps and multi-cut vias. The bump map has eight columns and four rows on the 50 um pitch, centred on the die,
+VDD and VSS alternating, which puts a column within 5 um of each partition's centre line; the M7 straps over the
+partitions stand in pairs beside those lines, where the partitions' M6 supply pins carry their current. The
+sign-off configuration counts each macro at 2 mW and reads a copy of the kit's macro view without its internal
+power (``scripts/macro_power_view.py``). IR drop is checked at the first placement of each level, and
 ``scripts/ir_report.tcl`` reports it at 1.25 times peak.
 
 Test
@@ -520,6 +524,11 @@ wide with a spine of 100.9 um between them and two high with a channel of 11.34 
 
 After freeze, a change to the RTL needs a reason from a report, a review or a failing test, given in its commit
 message and in a record in runs/.
+
+One change has been made since freeze. The crossings report of the top's first sign-off showed the core reset
+reaching about 1,070 registers directly from ``rst_n``: synthesis had mapped the reset synchronizer's test bypass
+to a cell with a redundant term that the check reads pin by pin. The bypass is now written as an AO22 and an
+inverter from the kit and kept through synthesis, with the same function (runs, "Top closure").
 
 Targets
 =======

@@ -10,13 +10,17 @@ Run                    Stage      WNS (ps)    TNS (ps)     Hold (ps)  Overflow  
 partition, 8 banks     placement  -92         -2,865       -8.1       not run   -      6,617 (synth)  part_place
 partition, 6 banks     placement  +1.1        0            +2.6       not run   -      5,134 (synth)  part_place
 top                    placement  -24.8       -63.3        +2.4       not run   -      6,494 cells    top_place
-partition, 6 banks     sign-off   +24.1       0            -43.7      0         0      4,333 cells    part_route_signoff
-partition, scan fixed  sign-off   +22.5       0            +9.0       0         0      4,420 cells    part_route_signoff
+partition, 6 banks     sign-off   +24.1       0            -43.7      0         0      4,333          part_route_signoff
+partition, scan fixed  sign-off   +22.5       0            +9.0       0         0      4,420          part_route_signoff
 top                    route      +16.5 (GR)  0 (GR)       not read   2 tracks  13     not read       top_route
-top, ECO               sign-off   +21.9       0            +10.4      2 tracks  0      7,561 cells    top_signoff
-partition, final bench sign-off   +22.5       0            +9.0       0         0      4,420 cells    top_signoff
+top, ECO               sign-off   +21.9       0            +10.4      2 tracks  0      7,561          top_signoff
+partition, final bench sign-off   +22.5       0            +9.0       0         0      4,420          top_signoff
+partition, rebuilt     sign-off   +22.5       0            +9.0       0         0      4,420          release_signoff
+top, rebuilt           sign-off   +26.5       0            +12.3      74 adj.   0      7,958          release_signoff
 =====================  =========  ==========  ===========  =========  ========  =====  =============  ==========
 
-Figures marked (GR) are the flow's own report after global route, not sign-off's.
+Figures marked (GR) are the flow's own report after global route, not sign-off's. Overflow marked adj. is the
+router's count of gcell edges over the capacity that its layer adjustments leave, on edges that all had free
+tracks.
 
 Trial synthesis at 6, 8 and 12 banks, which set the bank count, is recorded in trial_synthesis.
