@@ -53,6 +53,11 @@ Clock skew at the ports, slow          5.6 ps (at most 41.7)      12.5 ps (at mo
 Clock slew, typical                    29.1 ps (at most 60)       29.1 ps (at most 60)
 =====================================  =========================  ==============================
 
+A dry run of ``make signoff`` (``make -n``) started the partition's sign-off for real, because the target's
+recipe calls make, and emptied build/signoff/efd_part while the top's run was going on; it was stopped after 30
+minutes. The top's levels check reported the partition's report as PASS, but which report it read is not
+known. The partition's whole run was repeated afterwards on the final bench (below).
+
 The top's DRC ran the deck on 160 of the die's 798 windows, as the command does by default; the other windows
 were not checked. 350,016 markers lie in 17 rules that stock blocks break too, which the command does not judge.
 
@@ -69,6 +74,14 @@ from 25 s. The checks that read the bench were run again at the top on commit 6a
     PASS  coverage     3 of 3 items passed, 655 s
     PASS  gatesim      18 of 18 items passed, 881 s
     PASS  mutants      2 of 2 items passed, 1412 s
+
+The partition's whole run was repeated with ``--record`` on commit 6aa49d4, beside a CI run in a clean clone,
+and gave the same figures as the first::
+
+    PASS  gatesim      18 of 18 items passed, 1993 s
+    PASS  sdc          38 of 38 items passed, 2175 s
+    PASS  mutants      2 of 2 items passed, 2231 s
+    SIGNOFF PASS efd_part: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
 
 ===================  ==================  ==================
 Mutants caught       Before              After

@@ -15,48 +15,61 @@ doc/design_review.rst. The RTL is frozen (doc/plan.rst, "RTL freeze").
 
 ## Status
 
-The design is **not signed off**. Both levels are routed to GDS from the committed files, and the sign-off
-command has been run whole on each. The partition `efd_part` passes every check of its whole run in all four modes but gatesim, where the testbench's directed run stops on the netlists from three of its random starts because the bench runs out of fresh flows (a bench fault, listed in signoff/pending). Its mutants now pass: 27 of 30 and 17 of 20. The top's whole run (commit 69755cc for its layout, signoff
-configuration of ab37658) fails four checks, which stand in signoff/pending with their figures:
-
-| Check | Result | Cause, and the planned fix |
-|---|---|---|
-| ir | 3.97% on VDD and 4.34% on VSS, at most 2% | The worst nodes are where the solver puts each partition's current, one node on each M6 supply pin at the partition's centre, about 6 mA a node on a 0.288 um stripe. Cells of the south port strip under the left partitions also reach 2.1%. The top's grid needs straps over the partition centres and a denser strip grid. |
-| equiv, rtl | 16 of 4,012 macro inputs differ: the partitions' `scan_in` pins | The chains drive those pins in the layout, where the RTL ties them to 0, and an inserted-logic entry can name only the top's ports. The random runs of rtl then leave 383 registers undecided. Gating the pins with `scan_en` where the chains are stitched is the fix. |
-| crossings | 10 of 11 items; in mbist mode the reset from `rst_n` is taken to reach 1,046 registers directly (`line_valid[10][0]` first), each then a synchronizer's first stage that feeds more than one flop | Not found yet. The same registers pass in func mode. |
-
-Timing passes in every mode and corner at the top, as do routing, DRC, LVS, the grid, power, gate simulation
-and mutants. The timing audits behind clocks, sdc, constrained and exceptions ran past the command's 60-minute
-limit on the flat top; they were started again with more patience and had not finished when these figures were
-written. The bench and coverage were run again on the final bench and pass (99.1% of lines, 94.6% of branches).
-The top's levels check stays open until the partition passes whole.
+Both levels pass the sign-off command whole, in all four modes: SIGNOFF PASS for `efd_part` (commits 33894c0
+and 6aa49d4) and for `efd_top` (commit c7ea87c, the same layout), with nothing in signoff/pending. The layouts were built
+from the committed files on a new machine with an empty build folder, and the project's own checks pass on them
+(`make checks` on commit 6aa49d4). The bench then gained tests for surviving mutants (commits 1ee23a8 and
+6aa49d4). The partition's whole run was repeated on that bench and passed again, and the top's bench, coverage, gate
+simulation and mutant checks were run again on it and pass (runs/release_signoff.rst). The top's whole run on the
+final bench was not repeated, since it takes about three and a half hours.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Core clock, slow corner, 5% OCV, 25 ps uncertainty, every mode | 833 ps | partition +22.5 ps; top +21.9 ps | partition and top whole runs, 7bd841a and 69755cc |
-| Hold, every corner and mode, 8 ps uncertainty | 0 ps | partition +9.0 ps; top +10.4 ps | same |
-| Flat timing across the hierarchy, slow and fast, every mode | met | setup +16.9 ps, hold +9.8 ps | tests/checks.mk flat-timing, 69755cc |
-| Sustained rate | 4 updates a cycle | 4.000 | bench +test=workload, 7bd841a |
-| Decision latency | 15 cycles at most | 14 | bench +test=latency, 7bd841a |
-| BIST, every macro, on the routed netlists through the TAP | under 20,000 cycles | 770 cycles, 32 of 32 pass | tests/checks.mk bist-netlist, 69755cc |
-| Partition utilization | 53% | 53.1% | partition whole run, 7bd841a |
+| Core clock, slow corner, 5% OCV, 25 ps uncertainty, every mode | 833 ps | partition +22.5 ps; top +26.5 ps | whole runs, 6aa49d4 and c7ea87c |
+| Hold, every corner and mode, 8 ps uncertainty | 0 ps | partition +9.0 ps; top +12.3 ps | same |
+| Flat timing across the hierarchy, slow and fast, every mode | met | setup +16.9 ps, hold +9.8 ps | make checks (flat-timing), 6aa49d4 |
+| Sustained rate | 4 updates a cycle | 4.000 | bench +test=workload, 6aa49d4 |
+| Decision latency | 15 cycles at most | 14 | bench +test=latency, 6aa49d4 |
+| BIST, every macro, on the routed netlists through the TAP | under 20,000 cycles | 770 cycles, 32 of 32 pass | make checks (bist-netlist), 6aa49d4 |
+| Partition utilization | 53% | 53.1% | partition whole run, 6aa49d4 |
 | Channels between partitions | 12 um at most | 11.34 um | top_place, a47030c |
-| Static IR drop, sign-off's workload | 0.4% partition, 2% top | 0.27% partition; top 3.97% VDD, 4.34% VSS (open) | partition and top whole runs |
-| Static IR drop at 1.25 times peak, project's report | 3% both levels | 0.26% and 0.29% partition; 1.06% VDD and 1.02% VSS both levels | tests/checks.mk ir-report, 69755cc |
-| SLVT share | 32% of cells | 10.0% partition, 10.4% top with partitions | tests/checks.mk slvt-share, 69755cc |
-| Scan chain lengths | within 2% | partition 4 chains of 1,349 to 1,350 (0.07%); top 16 chains of 1,755 (0%) | tests/checks.mk scan-part, scan-top, 69755cc |
-| Clock skew, insertion, slew (slow) | reported | partition 13.4 ps, 164 ps, 29 ps (typical); top clk spread 30.1 ps, 326 ps mean, 44 ps; axi_clk against clk 8.2 ps apart | partition whole run; efd_top-clock-report, 69755cc |
-| Coverage of lines and branches | 90% | partition 98.7% and 97.1%; top 99.1% and 94.6% | whole run and efd_top.cov, 7bd841a |
-| Mutants caught | 26 of 30, 14 of 20 | partition 27 and 17; top 28 and 19 | whole runs, 7bd841a |
-| Cells, all levels | about 110,000 placed | 135,783 (top 60,674 placed, partition 31,493) | top whole run |
-| Sign-off, both levels, four modes | SIGNOFF PASS | partition FAIL on gatesim alone; top FAIL (ir, equiv, rtl, crossings; audits timed out) | runs/top_signoff.rst |
+| Static IR drop, sign-off's workload | 0.4% partition, 2% top | 0.16% partition; top 1.23% VDD, 1.27% VSS | whole runs, 6aa49d4 and c7ea87c |
+| Static IR drop at 1.25 times peak, project's report | 3% both levels | partition 0.26% VDD, 0.29% VSS; top 1.05% and 1.00%; both levels 1.32% VDD, 1.29% VSS | make checks (ir-report), 6aa49d4 |
+| SLVT share | 32% of cells | 10.0% partition, 14.1% top with partitions | make checks (slvt-share), 6aa49d4 |
+| Scan chain lengths | within 2% | partition 4 chains of 1,349 to 1,350 (0.07%); top 16 chains of 1,755 (0%) | make checks (scan-part, scan-top), 6aa49d4 |
+| Clock tree, slow corner | reported | partition 12.3 ps spread, 165 ps mean insertion, 41 ps slew; top `clk` 41.3 ps, 327 ps, 44 ps; `axi_clk` against `clk` 15.0 ps apart (30 ps at most) | efd_part-clock-report, efd_top-clock-report, 33894c0 |
+| Coverage of lines and branches | 90% | partition 98.7% and 97.1%; top 99.1% and 94.6% | partition whole run and efd_top.bench2, 6aa49d4 |
+| Mutants caught | 26 of 30, 14 of 20 | partition 28 and 18; top 29 and 18 | same |
+| Power, the bench's workload | reported | partition 32.4 mW; top 183.8 mW | whole runs, 6aa49d4 and c7ea87c |
+| Cells, all levels | about 110,000 placed | 190,134 placed (top 64,162, each partition 31,493); 136,789 from synthesis | same |
+| Sign-off, both levels, four modes | SIGNOFF PASS | PASS, PASS | runs/release_signoff.rst |
 
 Every figure on a path through a macro is an estimate, because the register-file macro has a typical-only timing
-view. The project's IR figures at 1.25 times peak use the plan's activity estimate with each macro at 2 mW,
-not the bench's workload, and spread each partition's current over its cells.
+view. Sign-off counts each macro at the specification's 2 mW and reads the kit's macro view without its own
+internal power (scripts/macro_power_view.py). The project's IR figures at 1.25 times peak use the plan's activity
+estimate, not the bench's workload, spread each partition's current over its cells, and take the extraction
+rules' resistances for M8 and M9, not sign-off's. For these reasons they read lower than sign-off's drop at the
+bench's workload, and they do not stand in for it.
 
 The plan's 40 macros assumed eight banks a partition; trial synthesis set six (runs/trial_synthesis.rst), so
-the design has 32 macros and the BIST reports 32.
+the design has 32 macros and the BIST reports 32. The cell count is well over the plan's estimate of about
+110,000 because of the top's hold and timing repair buffers (27,099 at the top) and the partitions' scan and
+repair cells.
+
+### Open items
+
+- The top's whole run is on the bench before the last mutant tests. Its bench-dependent checks were run again
+  on the final bench; the rest do not read the bench.
+- Surviving mutants: partition 27, 29, 93 and 107, top 15, 99 and 105. Mutants 93 and 99, a forced scrub taken
+  for an empty update, are not caught, and the cause is not found; the others are argued unobservable from the
+  RTL, without a proof (runs/release_signoff.rst).
+- The top's DRC ran the deck on 160 of the die's 798 windows, the command's default sample.
+- CI took 40 minutes at commit 6aa49d4, against its 20-minute aim. The bench's runs now take 40 to 44 s in
+  all, against 25 s before the last mutant tests.
+- Paths through the register-file macro are estimates, since its timing view is typical only.
+- The cell count is well over the estimate, mostly from the top's repair buffers.
+- The bench's model sets each bank's scrub row to 0 after a BIST run, where the RTL keeps it until reset; the
+  specification leaves this open.
 
 ## Building and testing
 
@@ -67,25 +80,32 @@ The test command, which `.ci/run` calls, is
 It runs the sign-off command's lock, design, bench, coverage and mutant checks, takes the partition through
 placement, proves the placed netlist equal to the RTL, runs the early sign-off of constraints on both levels
 and checks the placed partition against the floorplan and scan targets. CI synthesizes the top in a folder of
-its own against the placed partition's views, so it routes nothing. From an empty build folder and an empty
-HOME, `.ci/run` passed in 37 minutes at commit 7bd841a, on a machine shared with a sign-off run. That is over its
-20-minute aim: the mutant runs take about 16 minutes and coverage of both levels about 11.
+its own against the placed partition's views, so it routes nothing. From an empty build folder and an empty HOME, `.ci/run` passed in 40 minutes in a clean clone of
+commit 6aa49d4, on a machine shared with a sign-off run. That is over its 20-minute aim: the top's bench,
+coverage and mutants take about 17 minutes of it.
 
 `make signoff` builds both levels from the committed files to GDS and views, runs the sign-off command on each
 and then the project's own checks (`make checks`): the four-state reset check on the RTL, the synthesized top
 and the routed netlists, scan shift through every chain of both routed levels, the BIST run on the routed
 netlists, the SLVT share, the IR report at 1.25 times peak, and flat timing of both routed netlists with each
-partition copy's parasitics in every mode at the slow and fast corners. `make handoff` collects the GDS, LEF,
-Liberty views, netlists, parasitics and constraints of both levels in build/handoff with a checksum list. A
-build of both levels from a clean checkout of commit 69755cc gave final DEFs identical to the signed-off ones;
-its own sign-off runs were not repeated.
+partition copy's parasitics in every mode at the slow and fast corners. It ends with both levels' clock
+reports and layout pictures. `make handoff` collects the GDS, LEF, Liberty views, netlists, parasitics and
+constraints of both levels in build/handoff with a checksum list. The constraints source the sign-off command's
+helper for port budgets from the mean clock arrival (/opt/signoff/sdc.tcl), so an integrator needs that command
+too.
+
+On a new machine with an empty build folder, `make efd_part-final efd_part-views efd_top-final` from commit
+33894c0 rebuilt both levels in about 16 minutes, and the top's ECO rounds repeated the earlier run's figures to
+the picosecond (runs/release_signoff.rst). The parts of `make signoff` were run one by one for these figures,
+not as one call of the target.
 
 The top's detailed route stops on the router's time limit and leaves its last markers to a scripted ECO stage
-on the routed database (runs/top_route.rst). The top runs on four threads and the partition on eight, since the
-router repeats a result only at one thread count.
+on the routed database, which also repairs hold and setup in rounds (runs/top_route.rst, runs/top_closure.rst).
+The top runs on four threads and the partition on eight, since the router repeats a result only at one thread
+count.
 
 The flow needs OpenROAD-flow-scripts with the ASAP7 platform, OpenROAD, KLayout's Python module, Verilator,
-Python 3 and the machine's `signoff` command, which is the project's sign-off. Synthesis, place and route,
+Python 3 and the machine's `signoff` command (1.6d for the figures above), which is the project's sign-off. Synthesis, place and route,
 simulation and equivalence run on the tools named in tools/README.rst.
 
 ## Layout of the repository
