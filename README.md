@@ -58,8 +58,9 @@ repair cells.
 
 ### Open items
 
-- The top's whole run is on the bench before the last mutant tests. Its bench-dependent checks were run again
-  on the final bench; the rest do not read the bench.
+- The top's whole run is on the bench before the last mutant tests. Its bench, coverage, gate simulation and
+  mutant checks were run again on the final bench. Power and IR read the workload run, which those tests left
+  unchanged (the partition's power is 32.43 mW in both of its runs), and the other checks do not read the bench.
 - Surviving mutants: partition 27, 29, 93 and 107, top 15, 99 and 105. Mutants 93 and 99, a forced scrub taken
   for an empty update, are not caught, and the cause is not found; the others are argued unobservable from the
   RTL, without a proof (runs/release_signoff.rst).
@@ -68,6 +69,8 @@ repair cells.
   all, against 25 s before the last mutant tests.
 - Paths through the register-file macro are estimates, since its timing view is typical only.
 - The cell count is well over the estimate, mostly from the top's repair buffers.
+- The hand-off has LEF and Liberty views of the partition only. The top's constraints set a driving cell on
+  every input, which a timing view of the top would count into its arcs, so no view of the top is written.
 - The bench's model sets each bank's scrub row to 0 after a BIST run, where the RTL keeps it until reset; the
   specification leaves this open.
 
