@@ -33,3 +33,8 @@ uncertainty_ns = [0.008, 0.025]
 name = "*"
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10.0
+
+# outline fixed at RTL freeze: 158.76 x 79.38 um, the 2:1 rectangle that gives 53% utilization
+[[goal]]
+figure = "die_area_um2"
+max = 12603.0

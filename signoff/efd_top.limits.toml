@@ -102,3 +102,9 @@ max = 15
 [[goal]]
 figure = "bench_bist_cycles"
 max = 20000
+
+# outline fixed at RTL freeze: 418.608 x 184.140 um, two partition outlines across with the spine, two up with
+# a channel of 12 um at most
+[[goal]]
+figure = "die_area_um2"
+max = 77083.0
