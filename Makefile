@@ -66,34 +66,23 @@ equivalence: efd_part-equiv
 model:
 	$(MAKE) -C model model
 
+# a whole run takes the machine: with 15 cores the top's four timing audits run side by side;
+# SIGNOFF_FLAGS=--release applies the release bars
+SIGNOFF_WHOLE_CORES ?= 15
+SIGNOFF_FLAGS ?=
+
 # every level from the committed files to GDS, then the sign-off command on each, the project's checks, the
 # clock reports and the layout pictures;
 # a level that fails does not stop the next, but the target fails at the end
 signoff: efd_part-final efd_part-views efd_top-final $(MACRO_POWER_VIEW)
 	@status=0; \
-	$(SIGNOFF) run signoff/efd_part.toml -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/efd_part || status=1; \
-	$(SIGNOFF) run signoff/efd_top.toml -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/efd_top || status=1; \
+	$(SIGNOFF) run signoff/efd_part.toml -j $(SIGNOFF_WHOLE_CORES) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/efd_part || status=1; \
+	$(SIGNOFF) run signoff/efd_top.toml -j $(SIGNOFF_WHOLE_CORES) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/efd_top || status=1; \
 	$(MAKE) -k checks || status=1; \
 	$(MAKE) -k efd_part-clock-report efd_top-clock-report efd_part-final-image || status=1; \
 	exit $$status
 
-# hand-off views of both levels: GDS, LEF, Liberty, netlist, parasitics and constraints
-HANDOFF := build/handoff
-PART_FINAL := $(PART_RESULTS)/6_final
-TOP_FINAL := $(TOP_RESULTS)/6_final
-
-handoff: efd_part-final efd_part-views efd_top-final
-	rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)/efd_part $(HANDOFF)/efd_top
-	cp build/efd_part/final.gds $(PART_VIEWS)/efd_part.lef $(PART_VIEWS)/efd_part_slow.lib \
-	  $(PART_VIEWS)/efd_part_typical.lib $(PART_VIEWS)/efd_part_fast.lib $(HANDOFF)/efd_part/
-	cp $(PART_FINAL).v $(HANDOFF)/efd_part/efd_part.v
-	cp $(PART_FINAL).spef $(HANDOFF)/efd_part/efd_part.spef
-	cp sdc/efd_part.sdc $(HANDOFF)/efd_part/
-	cp build/efd_top/final.gds $(HANDOFF)/efd_top/
-	cp $(TOP_FINAL).v $(HANDOFF)/efd_top/efd_top.v
-	cp $(TOP_FINAL).spef $(HANDOFF)/efd_top/efd_top.spef
-	cp sdc/efd_top.sdc $(HANDOFF)/efd_top/
-	cd $(HANDOFF) && find . -type f ! -name 'MANIFEST*' | sort | xargs sha256sum > MANIFEST.tmp && mv MANIFEST.tmp MANIFEST
+include flow/handoff.mk
 
 clean:
 	rm -rf build/efd_part build/efd_top build/signoff
