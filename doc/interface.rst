@@ -90,6 +90,13 @@ Port                    Width          Dir  Clock  Budget  Meaning
 ``enq_out_data``        512            out  clk    495 ps  South edge
 ======================  =============  ===  =====  ======  ==================================================
 
+The partition was closed against simpler constraints than this table: 400 ps on every input and 500 ps on
+every output, with 5 ns on ``scan_en``, 5.5 ns on ``scan_in`` and 4.5 ns on ``scan_out`` in ``shift``. They are
+tighter than the table for the status and enqueue outputs, and looser for the thresholds, the results, the
+enqueue inputs and ``scan_out``. The paths across the boundary are therefore judged by flat timing of both
+routed netlists, which passes in every mode at the slow and fast corners, and the partition's Liberty views
+carry the constraints' budgets, not the table's.
+
 The width of ``mbist_fail`` is ``NUM_BANKS``, which is 6. The partition has no ready signal. The top sends no
 update while ``rst_n`` is asserted or ``init_done`` is low, and the outcome of an update sent then is not
 specified. While ``init_done`` is low the banks neither write results nor scrub.

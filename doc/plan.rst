@@ -338,6 +338,11 @@ Partition ports                                         Outside the partition   
 ``scan_en`` (``shift``)                                 the top's 4 ns and its buffer tree      in 5 ns
 ======================================================  ======================================  ===========
 
+The partition's constraints do not follow this table. They put 400 ps on every input and 500 ps on every
+output, and 4.5 ns on ``scan_out``, so the thresholds, results, enqueue inputs and ``scan_out`` were closed with
+more time inside than the table leaves. Flat timing of both routed netlists, with each partition copy's
+parasitics, covers every path across the boundary and passes in every mode at the slow and fast corners.
+
 Floorplan
 =========
 

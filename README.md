@@ -12,6 +12,7 @@ The routed partition is shown in doc/images/efd_part_routed.png.
 
 The specification is doc/plan.rst, the ports and registers are in doc/interface.rst, and the review table is
 doc/design_review.rst. The RTL is frozen (doc/plan.rst, "RTL freeze").
+Chip integration of the hardened top is described in doc/integration.rst.
 
 ## Status
 
