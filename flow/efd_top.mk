@@ -63,7 +63,7 @@ TOP_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$
 TOP_FLOORPLAN_INPUTS := $(TOP_CONFIG) $(addprefix $(PROJECT_ROOT)/flow/,efd_top/floorplan.tcl efd_top/pins.tcl \
   efd_top/pdn.tcl efd_top/fastroute.tcl scripts/scan_swap.tcl) $(PART_VIEWS)/efd_part.lef $(PROJECT_ROOT)/tools/flow.mk
 TOP_PLACE_INPUTS := $(addprefix $(PROJECT_ROOT)/flow/efd_top/,regions.tcl enqueue_routing.tcl scan_stitch.tcl \
-  cell_padding.tcl) $(PART_VIEW_FILES)
+  cell_padding.tcl) $(PART_VIEW_FILES) $(PROJECT_ROOT)/tools/router_settings.tcl
 
 $(TOP_STAMPS)/floorplan.sha: FORCE $(PART_VIEWS)/efd_part.lef
 	$(call content_stamp,$(TOP_FLOORPLAN_INPUTS),$(FLOW_HOME) $(TOP_TOOL_ARGS),rm -f $(TOP_RESULTS)/2_1_floorplan.odb;)
@@ -129,7 +129,7 @@ efd_top-cts: $(TOP_RESULTS)/4_cts.odb
 
 # global route with its repair, detailed route and filler cells
 TOP_ROUTE_INPUTS := $(addprefix $(PROJECT_ROOT)/flow/efd_top/,global_route.tcl cell_padding.tcl detail_route.tcl \
-  detail_route_done.tcl)
+  detail_route_done.tcl) $(PROJECT_ROOT)/tools/router_settings.tcl
 
 # The router reaches about a dozen markers at the spine's centre within minutes and then holds there, so the
 # detailed route ends after 15 minutes and the ECO stage clears the markers.

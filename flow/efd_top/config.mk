@@ -94,7 +94,15 @@ export EFD_TOP_SDC ?= $(abspath $(EFD_TOP_FLOW)/../../sdc/efd_top.sdc)
 
 # repair, at the slow corner for setup and at both for hold
 export SETUP_SLACK_MARGIN = 0
-export HOLD_SLACK_MARGIN = 10
+
+# Before routing, hold is repaired only where it misses: a margin just under zero also stops the repair from
+# padding paths that already pass. The ECO on extracted wires then adds the margin, and 3 ps is enough there,
+# since the flow's final hold has come within 1 ps of sign-off's.
+export HOLD_SLACK_MARGIN = -0.5
+export ECO_HOLD_MARGIN = 3
+
+# the router's own settings, sourced before global placement and global route
+export ROUTER_SETTINGS_TCL ?= $(abspath $(EFD_TOP_FLOW)/../../tools/router_settings.tcl)
 
 # global route, with more rounds against the last few tracks of overflow
 export PRE_GLOBAL_ROUTE_TCL = $(EFD_TOP_FLOW)/global_route.tcl

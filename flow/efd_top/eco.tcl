@@ -182,7 +182,7 @@ for {set round 1} {$round <= 3 && ([worst_slack -max] < 0 || [worst_slack -min] 
   unset_case_analysis $test_mode_pins
   repair_design
   set_case_analysis 1 $test_mode_pins
-  repair_timing -setup_margin $eco_setup_margin -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+  repair_timing -setup_margin $eco_setup_margin -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
   detailed_placement
 
   set touched {}
