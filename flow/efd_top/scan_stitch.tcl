@@ -6,6 +6,7 @@ set dbu [$block getDbUnitsPerMicron]
 set die_width [expr {double([[$block getDieArea] xMax]) / $dbu}]
 set lockup_master [[ord::get_db] findMaster DLLx1_ASAP7_75t_R]
 set gate_master [[ord::get_db] findMaster AND2x2_ASAP7_75t_R]
+set buffer_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_R]
 set lockups 0
 
 proc port_net {name} {
@@ -202,6 +203,7 @@ for {set chain 0} {$chain < $chains} {incr chain} {
 
   # scan_out[i] was tied low, perhaps behind a port buffer: the partition's chain output takes the tie's place
   set out_net [port_net "scan_out\[$chain\]"]
+  set buffered 0
   while {1} {
     set driver [driver_of $out_net]
     if {$driver eq ""} {
@@ -215,7 +217,23 @@ for {set chain 0} {$chain < $chains} {incr chain} {
     if {![string match BUF* $driver_master]} {
       error "scan_stitch: scan_out\[$chain\] is driven by [$driver getName] ($driver_master), not a tie cell"
     }
+    set buffered 1
     set out_net [[$driver findITerm A] getNet]
+  }
+
+  # Port buffering skips an output that a tie drives directly, so such a port gets its buffer here, in the
+  # port strip beside it; otherwise the partition's pin would drive the port.
+  if {!$buffered} {
+    set port [$block findBTerm "scan_out\[$chain\]"]
+    lassign [center [[lindex [$port getBPins] 0] getBBox]] port_x port_y
+    set buffer [odb::dbInst_create $block $buffer_master "scan_out_buffer_${chain}"]
+    [$buffer findITerm Y] connect $out_net
+    set out_net [odb::dbNet_create $block "scan_out_${chain}_inner"]
+    [$buffer findITerm A] connect $out_net
+    set die_top [[$block getDieArea] yMax]
+    set buffer_y [expr {$port_y * $dbu > $die_top / 2 ? $die_top - 2 * $dbu : $dbu}]
+    $buffer setLocation [expr {round($port_x * $dbu)}] $buffer_y
+    $buffer setPlacementStatus PLACED
   }
   set scan_out [$partition findITerm "scan_out\[$partition_pin\]"]
   set dangling [$scan_out getNet]
