@@ -12,14 +12,6 @@ include tests/checks.mk
 
 .PHONY: efd_part-placed-views ci ci-early-top lock front front-part front-top early early-part early-top check equivalence model signoff handoff clean
 
-# continuous integration; CI synthesizes the top in a folder of its own against the placed partition's views,
-# so that it needs no routed partition
-ci: lock front efd_part-place efd_part-def check equivalence early-part ci-early-top xcheck scan-part
-
-ci-early-top:
-	$(MAKE) early-top TOP_BUILD=$(PROJECT_ROOT)/build/ci/efd_top PART_VIEWS=$(PROJECT_ROOT)/$(PLACED_VIEWS) \
-	  PART_VIEW_SOURCE=$(PART_RESULTS)/3_place.odb PART_VIEW_SPEF=
-
 lock:
 	$(SIGNOFF) lock
 
@@ -56,6 +48,70 @@ efd_part-placed-views: $(PART_RESULTS)/3_place.odb
 
 early-top: $(TOP_BUILD)/synth.v efd_part-placed-views $(MACRO_POWER_VIEW)
 	$(SIGNOFF) run signoff/efd_top.toml -j $(SIGNOFF_CORES) --early $< -D part_views=$(PLACED_VIEWS) --out $(SIGNOFF_OUT)/efd_top.early
+
+# continuous integration
+# .ci/run calls this with -j 3, and three lanes run side by side. Their thread counts are pinned so that the
+# lanes running together add up to the machine's 15 cores: the top's bench, coverage and mutants take 7
+# throughout, beside the partition's placement on 8, then beside the top's early sign-off and the other
+# checks on 4 each. The placement keeps the full build's 8 threads, so that CI places what the full build
+# places in the same folder.
+CI_LOGS := build/ci/logs
+CI_TOP_CORES := 7
+CI_PLACE_CORES := 8
+CI_LANE_CORES := 4
+
+# The checks' lane reads the partition's stamps as they are: the placement has just renewed them, and two makes
+# that rewrite one stamp at once can damage it and start the synthesis again.
+CI_PLACED := $(foreach stage,synth floorplan place,-o $(PART_STAMPS)/$(stage).sha)
+
+# One step runs in a make of its own with its output in its own log. That make is given no part of the
+# jobserver, so it runs one job at a time. A failing step prints the end of its log and leaves STEP.failed
+# beside it, and the lane goes on; ci then fails. A step that needs one that failed is not run, and counts as
+# failed.
+define ci_step
+	@$(if $(3),if [ -e $(CI_LOGS)/$(3).failed ]; then \
+	  echo "$(1): not run because $(3) failed"; touch $(CI_LOGS)/$(1).failed; exit 0; \
+	fi;) \
+	echo "$(1): started"; start=$$(date +%s); \
+	if MAKEFLAGS="$(filter-out -j% --jobserver-auth=%,$(MAKEFLAGS))" $(MAKE) --no-print-directory $(2) \
+	  > $(CI_LOGS)/$(1).log 2>&1; then \
+	  echo "$(1): passed in $$(( $$(date +%s) - start )) s"; \
+	else \
+	  tail -n 30 $(CI_LOGS)/$(1).log | sed 's/^/$(1): /'; \
+	  echo "$(1): FAILED after $$(( $$(date +%s) - start )) s, see $(CI_LOGS)/$(1).log"; \
+	  touch $(CI_LOGS)/$(1).failed; \
+	fi
+endef
+
+.PHONY: ci-logs ci-front-top ci-place ci-checks
+
+ci: lock ci-front-top ci-early-top ci-checks
+	@failed=$$(ls $(CI_LOGS) | sed -n 's/\.failed$$//p'); \
+	if [ -n "$$failed" ]; then echo "ci: failed:" $$failed; exit 1; fi; \
+	echo "ci: every step passed"
+
+ci-logs:
+	@rm -rf $(CI_LOGS) && mkdir -p $(CI_LOGS)
+
+ci-front-top: ci-logs $(MACRO_POWER_VIEW)
+	$(call ci_step,front-top,front-top SIGNOFF_CORES=$(CI_TOP_CORES))
+
+ci-place: ci-logs
+	$(call ci_step,place,efd_part-place efd_part-def NUM_CORES=$(CI_PLACE_CORES))
+
+# the top synthesized in a folder of its own against the placed partition's views, so that CI routes nothing
+ci-early-top: ci-place $(MACRO_POWER_VIEW)
+	$(call ci_step,early-top,early-top TOP_BUILD=$(PROJECT_ROOT)/build/ci/efd_top \
+	  PART_VIEWS=$(PROJECT_ROOT)/$(PLACED_VIEWS) PART_VIEW_SOURCE=$(PART_RESULTS)/3_place.odb PART_VIEW_SPEF= \
+	  NUM_CORES=$(CI_LANE_CORES) SIGNOFF_CORES=$(CI_LANE_CORES),place)
+
+ci-checks: ci-place $(MACRO_POWER_VIEW)
+	$(call ci_step,equivalence,$(CI_PLACED) equivalence NUM_CORES=$(CI_LANE_CORES),place)
+	$(call ci_step,early-part,$(CI_PLACED) early-part SIGNOFF_CORES=$(CI_LANE_CORES),place)
+	$(call ci_step,floorplan,$(CI_PLACED) check,place)
+	$(call ci_step,scan,$(CI_PLACED) scan-part NUM_CORES=$(CI_LANE_CORES) SIM_THREADS=$(CI_LANE_CORES),place)
+	$(call ci_step,front-part,front-part SIGNOFF_CORES=$(CI_LANE_CORES))
+	$(call ci_step,xcheck,xcheck SIM_THREADS=$(CI_LANE_CORES))
 
 # floorplan and scan targets on the placed partition
 check: efd_part-check

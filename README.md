@@ -79,14 +79,23 @@ repair cells.
 
 The test command, which `.ci/run` calls, is
 
-    make ci
+    make -k -j 3 ci
 
 It runs the sign-off command's lock, design, bench, coverage and mutant checks, takes the partition through
-placement, proves the placed netlist equal to the RTL, runs the early sign-off of constraints on both levels
-and checks the placed partition against the floorplan and scan targets. CI synthesizes the top in a folder of
-its own against the placed partition's views, so it routes nothing. From an empty build folder and an empty HOME, `.ci/run` passed in 40 minutes in a clean clone of
-commit 6aa49d4, on a machine shared with a sign-off run. That is over its 20-minute aim: the top's bench,
-coverage and mutants take about 17 minutes of it.
+placement, proves the placed netlist equal to the RTL, runs the early sign-off of constraints on both levels,
+checks the placed partition against the floorplan and scan targets, shifts through its scan chains and runs
+the four-state reset check on the RTL. CI synthesizes the top in a folder of its own against the placed
+partition's views, so it routes nothing.
+
+The steps run in three lanes side by side, with thread counts fixed in the Makefile so that the lanes running
+together use the machine's 15 cores. The top's bench, coverage and mutants take 7 threads throughout. The
+partition's placement takes the other 8, the full build's count, and after it the top's early sign-off and the
+remaining checks take 4 each. Each step writes its own log in build/ci/logs and prints the end of it when it
+fails. The other steps still run, and `make ci` then fails. Without `-j 3` the same steps run one after another.
+
+From an empty build folder and an empty HOME, `.ci/run` passed in 17 minutes in a clean clone, against
+36.5 minutes with the steps in sequence, on the same machine while other work was running on it
+(runs/ci_time.rst). The top's bench, coverage and mutants set the time.
 
 `make signoff` builds both levels from the committed files to GDS and views, runs the sign-off command on each
 and then the project's own checks (`make checks`): the four-state reset check on the RTL, the synthesized top
