@@ -3,6 +3,9 @@ SIGNOFF ?= signoff
 SIGNOFF_CORES ?= 8
 SIGNOFF_OUT := build/signoff
 
+# a plain make runs the test command's steps one after another
+.DEFAULT_GOAL := ci
+
 include tools/flow.mk
 include flow/efd_part.mk
 include flow/efd_top.mk
