@@ -122,7 +122,7 @@ count follows as 4 x 6 + 8 = 32. The specification's figure of 40 macros holds f
 
 Layout adds cells to both levels. The partition grows from 25,222 cells after synthesis to 31,493 placed, with
 its scan cells, hold buffers and repair. The top grows from 36,074 to 50,141, mostly in port buffers on the
-enqueue buses (about 4,800), hold buffers on the descriptor inputs and scan paths, and setup repair. All
+enqueue buses (about 4,100), hold buffers on the descriptor inputs and scan paths, and setup repair. All
 levels then hold 176,113 placed cells, against 137,300 from trial synthesis and the specification's 110,000
 (runs, "Cells added at the top"). The top's figure before the router's crosstalk buffering and hold padding
 were turned off was 64,162.

@@ -12,6 +12,8 @@ package efd_bench_pkg;
   localparam int LATENCY = 14;
   // a forced scrub is placed at the 256th consecutive edge at which the queue issues
   localparam int SCRUB_DUE_CYCLES = 256;
+  // cycles of a complete BIST run, from the run bit reaching the core until the engines are done
+  localparam int BIST_RUN_CYCLES = 770;
   localparam int FLOWS = 4096;
   localparam int COUNT_LOST = 8191;
   localparam int RING = 32;
@@ -209,9 +211,15 @@ package efd_bench_pkg;
     int busy_cycles [STAGES][NUM_BANKS];
     // the place of the queue head, which moves on at every issue and returns to 0 only at a core reset
     int q_head [STAGES][NUM_BANKS];
+    // the scrub row returns to 0 only at a core reset and is held through BIST
     int scrub_row [STAGES][NUM_BANKS];
+    bit scrub_row_known;
     // banks scrub only once the zero sweep after a core reset has ended
     bit banks_enabled;
+    // BIST stops the banks from the edge after the partitions sample its run bit until its sweep has ended,
+    // which after a complete run is BIST_RUN_CYCLES + ROWS edges later (-1 while not known)
+    longint banks_stopped_from;
+    longint banks_restart;
     // edge and queue place of the last forced scrub of each bank
     longint forced_edge [STAGES][NUM_BANKS];
     int forced_place [STAGES][NUM_BANKS];
@@ -254,6 +262,7 @@ package efd_bench_pkg;
       for (int s = 0; s < RING; s++)
         for (int k = 0; k < LANES; k++)
           d_valid[s][k] = 0;
+      reset_scrub_rows();
       reset_tables();
       reset_counters();
       clear_statistics();
@@ -287,7 +296,6 @@ package efd_bench_pkg;
             bucket[p][b][r] = '0;
           q_count[p][b] = 0;
           busy_cycles[p][b] = 0;
-          scrub_row[p][b] = 0;
           forced_edge[p][b] = -1;
           forced_place[p][b] = -1;
         end
@@ -312,6 +320,15 @@ package efd_bench_pkg;
       reset_flows();
     endfunction
 
+    function void reset_scrub_rows();
+      for (int p = 0; p < STAGES; p++)
+        for (int b = 0; b < NUM_BANKS; b++)
+          scrub_row[p][b] = 0;
+      scrub_row_known = 1;
+      banks_stopped_from = -1;
+      banks_restart = -1;
+    endfunction
+
     function void reset_counters();
       for (int p = 0; p < STAGES; p++)
         drops[p] = 0;
@@ -326,6 +343,7 @@ package efd_bench_pkg;
       for (int s = 0; s < RING; s++)
         for (int k = 0; k < LANES; k++)
           d_valid[s][k] = 0;
+      reset_scrub_rows();
       reset_tables();
       reset_counters();
       pkt_threshold = PKT_THRESHOLD_RESET;
@@ -334,6 +352,30 @@ package efd_bench_pkg;
         for (int b = 0; b < NUM_BANKS; b++)
           q_head[p][b] = 0;
       banks_enabled = 0;
+    endfunction
+
+    // the edge at which the partitions sample the BIST run bit, which is their last scrub before the run
+    function void bist_started(longint edge_number);
+      banks_stopped_from = edge_number + 1;
+      banks_restart = edge_number + BIST_RUN_CYCLES + ROWS;
+    endfunction
+
+    // An aborted run ends with the sweep at an edge that the ports do not show, so the banks' scrub rows are
+    // not known again until a core reset.
+    function void bist_aborted();
+      banks_restart = -1;
+      scrub_row_known = 0;
+    endfunction
+
+    // once the ready outputs are back after BIST
+    function void bist_ended();
+      banks_stopped_from = -1;
+      banks_restart = -1;
+    endfunction
+
+    function bit banks_stopped(longint edge_number);
+      return banks_stopped_from >= 0 && edge_number >= banks_stopped_from &&
+             (banks_restart < 0 || edge_number < banks_restart);
     endfunction
 
     // the first scrub of every bank, an edge before the ready outputs rise
@@ -381,10 +423,11 @@ package efd_bench_pkg;
       end
     endfunction
 
-    function void scrub(int p, int b, int epoch);
+    // a forced scrub that issues while BIST holds the bank writes nothing, but its row was taken at placement
+    function void scrub(int p, int b, int epoch, bit stopped = 0);
       int r;
       r = scrub_row[p][b];
-      if (int'(bucket[p][b][r][63:56]) != epoch)
+      if (!stopped && int'(bucket[p][b][r][63:56]) != epoch)
         bucket[p][b][r] = {8'(epoch), 56'b0};
       scrub_row[p][b] = (r + 1) % ROWS;
     endfunction
@@ -438,24 +481,29 @@ package efd_bench_pkg;
     function void step_banks(longint edge_number);
       int s;
       int epoch;
+      bit stopped;
       s = slot(edge_number - 4);
       epoch = epoch_ring[s] & 255;
       if (!banks_enabled)
         return;
+      // entries still issue while BIST holds the banks, with results that are not specified
+      stopped = banks_stopped(edge_number);
       for (int p = 0; p < STAGES; p++) begin
         for (int b = 0; b < NUM_BANKS; b++) begin
           if (q_count[p][b] > 0) begin
             if (q_scrub[p][b][0])
-              scrub(p, b, epoch);
-            else
+              scrub(p, b, epoch, stopped);
+            else if (!stopped)
               read_modify_write(p, b, 0);
             pop_head(p, b);
             q_head[p][b] = (q_head[p][b] + 1) % QUEUE_DEPTH;
             busy_cycles[p][b]++;
-          end else begin
+          end else if (!stopped) begin
             scrub(p, b, epoch);
             busy_cycles[p][b] = 0;
           end
+          if (stopped)
+            busy_cycles[p][b] = 0;
           if (busy_cycles[p][b] >= SCRUB_DUE_CYCLES) begin
             int e;
             e = q_count[p][b];

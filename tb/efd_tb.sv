@@ -477,6 +477,9 @@ module efd_tb;
   // checks and the scoreboard at every clk edge
   bit core_ready_seen = 0;
   bit loose_window = 0;
+  // set when the run bit is shifted in, until the ready outputs show that it has reached the core
+  bit bist_requested = 0;
+  logic [3:0] desc_ready_before = '0;
   longint lane_accept_edge [LANES];
   longint last_accept_edge = 0;
 
@@ -568,6 +571,13 @@ module efd_tb;
       end else begin
         if (!sb.banks_enabled && desc_ready === 4'hF)
           sb.enable_banks();
+        // deq_ready falls with the run bit and desc_ready an edge later, at which the partitions sample it
+        if (bist_requested && desc_ready === 4'h0 && deq_ready === 2'b00) begin
+          bist_requested = 0;
+          if (desc_ready_before === 4'h0)
+            fail($sformatf("edge %0d: BIST start not seen at the edge that the ready outputs fell", edge_number));
+          sb.bist_started(edge_number - 1);
+        end
         sb.step_banks(edge_number);
         sb.take_notices(edge_number, notices_taken, deq_flow);
         sb.take_descriptors(edge_number, taken, desc_data, epoch_at(edge_number), loose_window);
@@ -604,6 +614,7 @@ module efd_tb;
     if (edge_number == clear_edge)
       check_clear_rule();
     watch_axi_write();
+    desc_ready_before = desc_ready;
   end
 
   // axi
@@ -982,6 +993,7 @@ module efd_tb;
   task automatic set_bist_run(input bit run);
     bit [127:0] ignored;
     tap_instruction(IR_MBIST_RUN);
+    bist_requested = run;
     tap_shift_dr(1, {127'b0, run}, ignored);
   endtask
 
@@ -1445,11 +1457,13 @@ module efd_tb;
     tap_instruction(IR_MBIST_RUN);
     while (edge_number < wrap_edge - 330)
       @(posedge clk);
+    bist_requested = 1;
     tap_shift_dr(1, 128'h1, tap_data);
     wait_ready_low("BIST before the tag wraps");
     flush_traffic_manager();
     repeat (254)
       @(posedge clk);
+    sb.bist_aborted();
     trst_n = 0;
     @(negedge tck);
     #5ns;
@@ -1991,6 +2005,7 @@ module efd_tb;
     wait_ready(what, 3000);
     @(negedge clk);
     sb.reset_tables();
+    sb.bist_ended();
     loose_window = 0;
     lanes_paused = 0;
   endtask
@@ -2031,6 +2046,10 @@ module efd_tb;
     set_bist_run(0);
     resume_after_sweep("after BIST");
 
+    // the banks' scrub rows are held through BIST, and a forced scrub shows its row at an epoch's end
+    run_scrub_epoch(0, 1, "update of the last epoch behind a forced scrub after BIST");
+    flush_traffic_manager();
+
     // BIST in mid-traffic
     fill_pool(256);
     set_thresholds(4, 8000);
@@ -2062,6 +2081,7 @@ module efd_tb;
     traffic_manager_on = 0;
     repeat (600)
       @(posedge clk);
+    sb.bist_aborted();
     tap_reset();
     resume_after_sweep("after BIST abort");
     traffic_manager_on = 1;
@@ -2449,6 +2469,97 @@ module efd_tb;
     if (sb.forced_edge[0][bank] != probe_edge + 3 || sb.forced_place[0][bank] != place)
       fail($sformatf("bank %0d: forced scrub at edge %0d in place %0d, expected edge %0d in place %0d", bank,
                      sb.forced_edge[0][bank], sb.forced_place[0][bank], probe_edge + 3, place));
+  endtask
+
+  // A forced scrub compares against the epoch that is current when it issues. Here the epoch ends between its
+  // placement and its issue, so it clears the stage 0 row that a busy stream filled in the last epoch, and an update
+  // of the last epoch placed behind it finds the new tag and counts from zero. The stream runs as in
+  // run_scrub_row_update, with the scrub's row among its keys, and the probe on lane 1 is a fresh flow with that row
+  // in stage 0, whose other stages count far above a packet threshold of 1. It stays in priority only if the scrub
+  // took the row that the scoreboard holds.
+  task automatic run_scrub_epoch(input int bank, input int place, input string what);
+    bit [103:0] pool [9];
+    bit [103:0] probe;
+    bit [ROWS-1:0] rows_taken [STAGES];
+    bit [ROWS-1:0] scrub_rows [STAGES];
+    bit [73:0] mask;
+    bit [73:0] target;
+    bit accepted;
+    longint probe_edge;
+    int unsigned saved_length;
+
+    if (!sb.scrub_row_known) begin
+      fail($sformatf("%s: the scoreboard does not know the scrub rows", what));
+      return;
+    end
+    saved_length = epoch_length;
+    set_thresholds(1, 32'hFFFF_FFFF);
+    set_epoch_length(EPOCH_LENGTH_MIN, 0);
+    traffic_manager_on = 0;
+    foreach (rows_taken[p])
+      rows_taken[p] = '0;
+    foreach (pool[i])
+      draw_distinct(bank, rows_taken, pool[i]);
+    move_head(0, bank, place, SCRUB_DUE_CYCLES - 1, '0, -1);
+    settle_banks();
+
+    // the stream's first key is accepted 259 edges before the epoch ends, so that the scrub is placed an edge after
+    do begin
+      @(posedge clk);
+      #1ps;
+    end while ((edge_number + 1 + SCRUB_DUE_CYCLES + 3 - epoch_start) % epoch_length != 0);
+    for (int i = 0; i < 3; i++)
+      push_descriptor(1, pool[6 + i], 100);
+    push_idle(1, SCRUB_DUE_CYCLES - 2);
+    for (int i = 0; i < 33; i++)
+      push_descriptor(0, pool[i % 6], 100);
+    while (sb.busy_cycles[0][bank] < 8)
+      @(posedge clk);
+
+    // no scrub moves while the queue stays busy, so the rows are those of the coming forced scrubs
+    foreach (scrub_rows[p]) begin
+      scrub_rows[p] = '0;
+      scrub_rows[p][sb.scrub_row[p][bank]] = 1'b1;
+      rows_taken[p] |= scrub_rows[p];
+    end
+    foreach (pool[j])
+      for (int p = 0; p < STAGES; p++)
+        if (scrub_rows[p][row_of(stage_hash(hash_key(pool[j]), p))])
+          draw_distinct(bank, rows_taken, pool[j]);
+    mask = '0;
+    target = '0;
+    for (int p = 0; p < STAGES; p++) begin
+      mask[16*p + 12 +: 4] = 4'hF;
+      target[16*p + 12 +: 4] = 4'(bank_top_bits(bank));
+    end
+    mask[6:0] = '1;
+    target[6:0] = 7'(sb.scrub_row[0][bank]);
+    do begin
+      probe = key_like(mask, target);
+      accepted = sb.flow_is_fresh(key_flow(1, probe));
+      for (int p = 1; p < STAGES; p++)
+        if (bank_of(stage_hash(hash_key(probe), p)) != bank || rows_taken[p][row_of(stage_hash(hash_key(probe), p))])
+          accepted = 0;
+    end while (!accepted);
+
+    // the probe's key takes every sixth place of the stream in its middle, so that its rows count 20 packets
+    for (int i = 33; i <= SCRUB_DUE_CYCLES; i++)
+      push_descriptor(0, i % 6 == 0 && i >= 60 && i < 180 ? probe : pool[i % 6], 100);
+    push_descriptor(1, probe, 100);
+    while (lane_queue[1].size() > 0 || lane_holding[1])
+      @(posedge clk);
+    probe_edge = lane_accept_edge[1];
+    expect_last_decision(1, 0, what);
+    wait_lanes_empty();
+    if (sb.forced_edge[0][bank] != probe_edge + 3 || sb.forced_place[0][bank] != place ||
+        epoch_at(probe_edge + 1) != epoch_at(probe_edge) || epoch_at(probe_edge + 2) != epoch_at(probe_edge) + 1)
+      fail($sformatf("%s: forced scrub at edge %0d in place %0d and the epoch's end at edge %0d, expected %0d, %0d and %0d",
+                     what, sb.forced_edge[0][bank], sb.forced_place[0][bank],
+                     epoch_start + (epoch_at(probe_edge + 2) - epoch_base) * epoch_length, probe_edge + 3, place,
+                     probe_edge + 2));
+    check_expected();
+    set_epoch_length(saved_length, 0);
+    traffic_manager_on = 1;
   endtask
 
   // directed cases
