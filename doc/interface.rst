@@ -99,7 +99,9 @@ carry the constraints' budgets, not the table's.
 
 The width of ``mbist_fail`` is ``NUM_BANKS``, which is 6. The partition has no ready signal. The top sends no
 update while ``rst_n`` is asserted or ``init_done`` is low, and the outcome of an update sent then is not
-specified. While ``init_done`` is low the banks neither write results nor scrub.
+specified. While ``init_done`` is low the banks neither write results nor scrub. Each bank's scrub row pointer
+is cleared by ``rst_n`` alone and is held while ``init_done`` is low, so after BIST a bank scrubs on from the row
+at which it stopped.
 
 ``upd_epoch`` must never decrease, apart from its wrap from 255 to 0, because a bucket written in the later
 epoch would then be cleared as stale. The thresholds are registered inside the partition. A value on
@@ -376,7 +378,9 @@ order is free.
    * - A due forced scrub and lanes of one cycle
      - The scrub takes a place before the lanes. A scrub never merges with an update.
    * - A scrub and an update on one row
-     - Applied in order through forwarding. A row written in the current epoch is never cleared.
+     - Applied in order through forwarding. A row written in the current epoch is never cleared. A forced scrub
+       compares against the epoch that is current when it issues, so when an epoch ends while it waits, it clears
+       a row of the last epoch, and an update of that epoch placed behind it counts from zero.
    * - Decisions on one flow-state row in consecutive cycles
      - Applied in order. The later decision takes the earlier one's entry from the forwarding path.
    * - Decisions of two lanes

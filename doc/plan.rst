@@ -168,6 +168,9 @@ through the same pipeline and forwarding. When the row's tag is not the current 
 with the current epoch and zero counts. Otherwise it is left unchanged. A scrub uses a free read slot, which is
 a cycle in which no entry issues.
 
+The row pointer returns to 0 only at a core reset. BIST and the zero sweep after it leave the pointer where it
+stood, and the bank scrubs on from that row once ``init_done`` is high again.
+
 A bank whose queue issues at 256 consecutive edges places a forced scrub entry in its request queue at the 256th
 of them. The forced scrub takes its place before the lanes of that edge and never merges with updates. It
 compares against the epoch that is current when it issues, not when it was placed.

@@ -40,9 +40,9 @@ module efd_tb;
   end
 
   // design
-  logic rst_n = 1'b0;
-  logic s_axi_aresetn = 1'b0;
-  logic trst_n = 1'b0;
+  logic rst_n = 1'b1;
+  logic s_axi_aresetn = 1'b1;
+  logic trst_n = 1'b1;
   logic [3:0] desc_valid = '0;
   logic [511:0] desc_data = '0;
   wire [3:0] desc_ready;
@@ -998,7 +998,10 @@ module efd_tb;
   endtask
 
   // start-up
+  // The resets fall after time zero, because a simulated asynchronous clear acts only at an edge. A TAP left
+  // uncleared from an all-ones start would hold the BIST run bit until the first tck edge.
   task automatic start_up();
+    #1ps;
     rst_n = 0;
     s_axi_aresetn = 0;
     trst_n = 0;
@@ -2503,7 +2506,7 @@ module efd_tb;
     move_head(0, bank, place, SCRUB_DUE_CYCLES - 1, '0, -1);
     settle_banks();
 
-    // the stream's first key is accepted 259 edges before the epoch ends, so that the scrub is placed an edge after
+    // the stream's first key is accepted SCRUB_DUE_CYCLES + 3 edges before the epoch ends, an edge before the scrub
     do begin
       @(posedge clk);
       #1ps;
@@ -2553,10 +2556,8 @@ module efd_tb;
     wait_lanes_empty();
     if (sb.forced_edge[0][bank] != probe_edge + 3 || sb.forced_place[0][bank] != place ||
         epoch_at(probe_edge + 1) != epoch_at(probe_edge) || epoch_at(probe_edge + 2) != epoch_at(probe_edge) + 1)
-      fail($sformatf("%s: forced scrub at edge %0d in place %0d and the epoch's end at edge %0d, expected %0d, %0d and %0d",
-                     what, sb.forced_edge[0][bank], sb.forced_place[0][bank],
-                     epoch_start + (epoch_at(probe_edge + 2) - epoch_base) * epoch_length, probe_edge + 3, place,
-                     probe_edge + 2));
+      fail($sformatf("%s: forced scrub at edge %0d in place %0d, expected edge %0d in place %0d with the epoch's end an edge before",
+                     what, sb.forced_edge[0][bank], sb.forced_place[0][bank], probe_edge + 3, place));
     check_expected();
     set_epoch_length(saved_length, 0);
     traffic_manager_on = 1;
@@ -2985,6 +2986,10 @@ module efd_tb;
     run_stage_collisions();
     drain_traffic_manager();
     check_counters("exact bucket counts");
+
+    // the probes below aim at the scoreboard's scrub rows, which an epoch's end shows to be the design's
+    run_scrub_epoch(3, 2, "update of the last epoch behind a forced scrub");
+    flush_traffic_manager();
 
     // updates on the row of a waiting forced scrub, with no notice that could hold a lane
     set_thresholds(1000, 32'hFFFFFFFF);
