@@ -72,13 +72,14 @@ against the epoch current when it issues, so it clears a row of the last epoch, 
 placed behind it counts from zero. ``run_scrub_epoch`` fills the scrub's row from a busy stream, ends the epoch
 an edge before the scrub, and sends a fresh flow whose other stages are far over a threshold of 1, so the flow
 stays in priority only if the scrub took the scoreboard's row. It runs once in the BIST run after the idle BIST,
-and once in the directed run. With the old rule the BIST run failed::
+and once in the directed run. With the old rule put back in a scratch copy of the bench, the BIST run failed::
 
     update of the last epoch behind a forced scrub after BIST: edge 11130 lane 1 steer_valid 1 steer_bulk 1,
     expected bulk 0
 
-The two runs take 1,054 and 1,074 cycles more, and the bench check's nine runs took 37.6 s in all
-(build/signoff/bench_part), against 36.4 s and 39.3 s in the runs before.
+The BIST and directed runs take 1,054 and 1,074 cycles more. The bench check's nine runs took 37.6 s in all at
+the partition and 35.7 s at the top (build/signoff/bench_part and bench_top), against 36.4 s and 39.3 s in the
+runs before.
 
 Survivors kept
 --------------
@@ -87,9 +88,9 @@ Mutants 27, 29 and 107 change only state inside a bank while ``init_done`` is lo
 copy of the RTL, and every partition output (results, drops, drop count, ``init_done``, BIST done and fail, and
 the enqueue valid) was compared at every edge with the unmutated design in all nine bench runs, in the
 four-state simulator. All were identical, and monitors inside the banks counted the differing state in the BIST
-and resets runs. The bench may not reach inside the design, and a proof of equivalence at the partition's ports needs
-the release ring's fixed-latency invariant over the whole partition, which was not attempted, so the arguments
-stay.
+and resets runs. The bench may not reach inside the design, so no assertion can watch that state. A proof of
+equivalence at the partition's ports needs the release ring's fixed-latency invariant over the whole partition
+and was not attempted, so the arguments stay.
 
 =========  ===================================================================================================
 Mutant     Argument
@@ -97,10 +98,9 @@ Mutant     Argument
 part 27    ``s2_valid`` of bank 4 is 1 through the core reset, so ``s3_valid`` and ``s4_valid`` are set for one edge
            each after it. The bank is disabled for the sweep, the sweep owns the write port, and the stray result
            slots land in release slots that no valid arrival reads before its own result rewrites them.
-part 29    The macro's read enable of bank 3 held at 1 differs only in cycles with no issue and no free scrub,
-           which happen only while the bank is disabled, and BIST owns the enable then. Such reads go into
-           invalid stages. The monitor counted 519 such cycles in the BIST run and 402 in the resets run, none
-           with the bank enabled.
+part 29    The macro's read enable of bank 3 held at 1 differs only in cycles in which the bank is disabled and
+           issues nothing, and BIST owns the enable while it runs. Such reads go into invalid stages. The
+           monitor counted 519 such cycles in the BIST run and 402 in the resets run, none with the bank enabled.
 part 107   The busy-slot count of bank 2 keeps counting while the bank is disabled, where no forced scrub can be
            placed. At the top, descriptors stop a cycle after the run bit reaches the core, the queue drains
            within ten edges and the bank stays disabled for 897, so the count is 0 again when it is enabled. The
@@ -115,19 +115,32 @@ Runs
 ----
 
 Both runs were made with ``signoff run ... -j 4 --only bench,mutants`` on the working tree on top of commit
-df5ee1f::
+df5ee1f, with the bench files as they stand in commit 3179cf8. The partition's run (build/signoff/bench_part)
+gave::
 
     PASS  bench        12 of 12 items passed, 723 s
     PASS  mutants      2 of 2 items passed, 958 s
-    93,control,caught,test=directed,"rtl/efd_bank.v:203: g_bank[5].u_bank.waiting[0] inverted ..."
+    93,control,caught,test=directed,"rtl/efd_bank.v:203: g_bank[5].u_bank.waiting[0] inverted as the
+    condition of 'if (waiting[slot]) begin', in the logic of g_bank[5].u_bank.entry_scrub"
+
+and the top's (build/signoff/bench_top)::
+
+    PASS  bench        14 of 14 items passed, 382 s
+    PASS  mutants      2 of 2 items passed, 1255 s
+    99,control,caught,test=directed,"rtl/efd_bank.v:203: u_part3.g_bank[2].u_bank.waiting[2] inverted as the
+    condition of 'if (waiting[slot]) begin', in the logic of u_part3.g_bank[2].u_bank.entry_scrub"
 
 ===================  ==========================  ======================================
-Mutants caught       Before (6aa49d4)            After (df5ee1f and the working tree)
+Mutants caught       Before (6aa49d4)            After (bench of 3179cf8)
 ===================  ==========================  ======================================
 efd_part, all        28 of 30                    28 of 30 (build/signoff/bench_part)
 efd_part, control    18 of 20                    19 of 20
-efd_top, all         29 of 30                    TOP_ALL (build/signoff/bench_top)
-efd_top, control     18 of 20                    TOP_CONTROL
+efd_top, all         29 of 30                    29 of 30 (build/signoff/bench_top)
+efd_top, control     18 of 20                    19 of 20
 ===================  ==========================  ======================================
 
-The gate simulations, which also start from all ones, and coverage were not run on these bench changes.
+The partition's gate simulation on the final netlists was then run with this bench
+(build/signoff/part_gatesim) and passed, 18 of 18 items. Coverage and the top's gate simulation run in the
+release sign-off (runs/release_1_0.rst). The bench changes landed in two commits: the scoreboard's scrub rows
+through BIST and ``run_scrub_epoch`` in df5ee1f, whose message names only a correction of the plan, and the
+reset timing, the probes' order and the documents in 3179cf8.
