@@ -8,9 +8,9 @@ serves four ingress pipelines and has its own ports, clocks, resets, TAP, scan p
 nothing is shared between the two copies inside the block.
 
 The ports, field layouts, registers and the behaviour of each reset are specified in "Euclase-EFD interface",
-and the design in "Euclase-EFD specification". Coordinates come from the routed DEFs built from commit 33894c0
-(build/efd_top/final.def and build/efd_part/final.def), the layouts that were signed off in
-runs/release_signoff.rst. Every other figure names the run and commit that gave it.
+and the design in "Euclase-EFD specification". Coordinates come from the routed DEFs of the release candidate run, commit
+3179cf8 (build/efd_top/final.def and build/efd_part/final.def, runs/release_1_0.rst). Every other figure names
+the run and commit that gave it.
 
 Outline
 =======
@@ -50,16 +50,16 @@ Layers and keep-outs
 Level     Signal routing              Power grid                                Pins
 ========  ==========================  ========================================  =================
 efd_top   M2 to M7 (M1 within cells)  M1 and M2 rails, M3 and M6 in the spine,  M5 and M7
-                                      M5 over the flow-state macros, M7, M8
-                                      and M9 over the whole die
+                                      port strips and channel, M5 over the
+                                      flow-state macros, M7, M8 and M9 over
+                                      the whole die
 efd_part  M2 to M6 (M1 within cells)  M1 and M2 rails, M5 and M6 straps         M4, M5, supply M6
 ========  ==========================  ========================================  =================
 
-The top carries signal wire on every layer from M2 to M7 and none on M8 or M9 (wire lengths from the top's
-whole sign-off run, runs/release_signoff.rst, commit c7ea87c). M8 straps run the full width of the die and M9
-straps the full height, and the first of each touches the south and the west edge. The block therefore takes
-every layer from M1 to M9 over its whole outline, and the chip can route nothing across it. Metal of a
-neighbouring block must keep the layer's spacing from the outline.
+The top's routed DEF carries signal wire on every layer from M2 to M7 and none on M8 or M9. M8 straps run the
+full width of the die and M9 straps the full height, and the first of each touches the south and the west
+edge. The block therefore takes every layer from M1 to M9 over its whole outline, and the chip can route
+nothing across it. Metal of a neighbouring block must keep the layer's spacing from the outline.
 
 Inside the block the partition abstract obstructs M1 to M6 over the whole partition outline. Over a partition
 the top routes only on M7 (the enqueue buses) and carries power on M7 to M9. The top's M3 and M6 straps keep
@@ -132,9 +132,11 @@ strap settings of flow/efd_top/config.mk.
 Layer      Direction  Width (um)   Spacing (um)   Pitch (um)  Position of the first strap (um)   Extent
 =========  =========  ===========  =============  ==========  =================================  ================
 M1, M2     across     0.018        rails          0.54        on the rows                        rows
-M3         up         0.09         0.072          2.7         VSS 0.300, VDD 0.462               spine
+M3         up         0.09         0.072          2.7         VSS 0.300, VDD 0.462               spine, strips,
+                                                                                                 channel
 M5         up         0.12         0.072          2.7         on the flow-state macros           macros
-M6         across     0.288        0.096          2.7         VSS 0.513, VDD 0.897               spine, strips
+M6         across     0.288        0.096          2.7         VSS 0.513, VDD 0.897               spine, strips,
+                                                                                                 channel
 M7         up         0.544        0.192          5.4         VSS 3.628, VDD 4.364               whole die
 M8         across     2.0          1.0            6.0         VSS 1.000, VDD 4.000               whole die
 M9         up         2.0          1.0            6.0         VSS 1.000, VDD 4.000               whole die
@@ -162,34 +164,32 @@ map needs the analysis to be run again.
 Power and IR drop
 -----------------
 
-=========================================  ===========================  ===========================================
+=========================================  ===========================  ===================================================
 Load                                       Power                        Run
-=========================================  ===========================  ===========================================
-``efd_part``, the bench's workload         32.4 mW                      partition whole sign-off, commit 6aa49d4
-                                                                        (runs/release_signoff.rst)
-``efd_top`` with its partitions, the       183.8 mW, of which 146.8 mW  top whole sign-off, commit c7ea87c
-bench's workload                           in partitions and macros     (runs/release_signoff.rst)
-``efd_part``, peak workload                42.7 mW                      ``make checks`` (ir-report), commit 6aa49d4
-``efd_top`` with its partitions, peak      204.0 mW                     same
+=========================================  ===========================  ===================================================
+``efd_part``, the bench's workload         32.4 mW                      release candidate run, commit 3179cf8 (runs/release_1_0.rst)
+``efd_top`` with its partitions, the       180.3 mW, of which 146.8 mW  release candidate run, commit 3179cf8
+bench's workload                           in partitions and macros
+``efd_part``, peak workload                42.7 mW                      ``make checks`` (ir-report), commit 3179cf8
+``efd_top`` with its partitions, peak      203.8 mW                     same
 workload
-``efd_top`` at 1.25 times peak             255.0 mW, 364 mA at 0.70 V   1.25 times the row above
-=========================================  ===========================  ===========================================
+``efd_top`` at 1.25 times peak             254.8 mW, 364 mA at 0.70 V   1.25 times the row above
+=========================================  ===========================  ===================================================
 
 The bench's workload is the +test=workload run of the testbench (3,840 ns at the typical corner, mode func).
-The peak figures use the specification's activity estimate, with data inputs toggling half the cycles, and
-count the top as four partitions at 42.7 mW, eight flow-state macros at 2 mW and 17.2 mW of its own cells. The
-chip carries two copies, so its load is twice each figure.
+The peak figures use the specification's activity estimate, with data inputs toggling half the cycles. The chip
+carries two copies, so its load is twice each figure. The top's peak counts four partitions at 42.7 mW, eight
+flow-state macros at 2 mW and 17.0 mW of its own cells.
 
-=========================================  ==============================  =======  =================================
+=========================================  ==============================  =======  ======================================
 Drop                                       Value                           Limit    Run
-=========================================  ==============================  =======  =================================
-``efd_part``, the bench's workload         0.145% VDD, 0.161% VSS          0.4%     partition whole sign-off, 6aa49d4
-``efd_top``, the bench's workload          1.23% VDD, 1.27% VSS            2.0%     top whole sign-off, c7ea87c
-``efd_part``, 1.25 times peak              0.264% VDD, 0.293% VSS          0.5%     ``make checks`` (ir-report),
-                                                                                    6aa49d4
-``efd_top``, 1.25 times peak               1.052% VDD, 0.998% VSS          2.5%     same
-Both levels, 1.25 times peak               1.316% VDD, 1.291% VSS          3.0%     same
-=========================================  ==============================  =======  =================================
+=========================================  ==============================  =======  ======================================
+``efd_part``, the bench's workload         0.145% VDD, 0.161% VSS          0.4%     release candidate run, 3179cf8
+``efd_top``, the bench's workload          1.22% VDD, 1.27% VSS            2.0%     release candidate run, 3179cf8
+``efd_part``, 1.25 times peak              0.264% VDD, 0.293% VSS          0.5%     ``make checks`` (ir-report), 3179cf8
+``efd_top``, 1.25 times peak               1.102% VDD, 0.996% VSS          2.5%     same
+Both levels, 1.25 times peak               1.366% VDD, 1.289% VSS          3.0%     same
+=========================================  ==============================  =======  ======================================
 
 The limits at 1.25 times peak are each level's share of the drop at peak (0.4% and 2.0%) times 1.25. The drop
 is measured from the bump feed areas, so the chip's own drop from its supply to the bumps adds to these
@@ -210,36 +210,51 @@ Clock        Frequency       What the chip must provide
 
 The constraints declare ``axi_clk`` as a clock generated from the ``clk`` pin, so every path between the two
 domains is timed as synchronous with the pins' edges coincident. Skew between the two pins was not allowed
-for in sign-off, and the crossing paths' own slack is not reported apart from the rest. Skew of up to 12.3 ps,
-the top's worst hold slack over all paths (setup +26.5 ps, top whole sign-off, commit c7ea87c), cannot make a
-path between the domains fail, and larger skew was not analysed. The AXI4-Lite master must run on
-``axi_clk``.
+for in sign-off, and the crossing paths' own slack is not reported apart from the rest. The AXI4-Lite master
+must run on ``axi_clk``. Skew up to the top's worst hold slack over all paths cannot make a path between the
+domains fail, and larger skew was not analysed. That slack is 7.5 ps, with setup at +40.4 ps (release
+candidate run, commit 3179cf8).
 
 Insertion delay
 ---------------
 
-The insertion delays below are measured from each level's ``clk`` pin, with the driving cell that the
-constraints set on it, and come from build/efd_top/clock_report.txt and build/efd_part/clock_report.txt. The
+The insertion delays below are measured from each level's clock pins, with the driving cell that the
+constraints set on them, and come from build/efd_top/clock_report.txt and build/efd_part/clock_report.txt. The
 make targets ``efd_top-clock-report`` and ``efd_part-clock-report`` write them, and ``make signoff`` runs both at
-its end. The figures are from the layout of commit 33894c0.
+its end. The figures are from the layouts of the release candidate run, commit 3179cf8 (runs/release_1_0.rst). Each
+corner gives the minimum, mean and maximum over the registers, and the spread (maximum less minimum) is listed
+for the slow, typical and fast corners in turn.
 
-===================================  ==========================  ==========================
-Sinks                                Slow: min, mean, max (ps)   Fast: min, mean, max (ps)
-===================================  ==========================  ==========================
-``efd_top``, ``clk`` registers       312.4, 326.6, 353.7         181.8, 192.9, 207.7
-``efd_top``, partition ``clk`` pins  152.5 to 158.2              92.3 to 97.1
-``efd_top``, ``axi_clk`` registers   329.9, 332.1, 333.3         190.9, 192.8, 194.5
-``efd_top``, ``tck`` registers       176.9, 178.8, 180.4         105.2, 106.3, 107.5
-``efd_part``, registers              158.4, 165.3, 170.6         97.2, 104.0, 111.1
-``efd_part``, macro clock pins       176.1 to 205.4              111.0 to 123.3
-===================================  ==========================  ==========================
+===================================  ===================  ===================  ===================  ================
+Sinks                                Slow (ps)            Typical (ps)         Fast (ps)            Spread (ps)
+===================================  ===================  ===================  ===================  ================
+``efd_top``, ``clk`` registers       307.7, 327.4, 358.5  229.0, 240.8, 262.5  184.8, 192.2, 208.9  50.9, 33.4, 24.1
+``efd_top``, ``axi_clk`` registers   318.1, 320.0, 321.3  233.7, 235.3, 236.7  184.4, 185.9, 187.5  3.2, 3.0, 3.1
+``efd_top``, ``tck`` registers       152.4, 156.0, 159.4  114.1, 118.8, 123.1  92.9, 98.2, 102.2    7.0, 9.0, 9.3
+``efd_part``, registers              158.4, 165.3, 170.6  119.0, 125.4, 131.9  97.2, 104.0, 111.1   12.3, 12.9, 13.9
+``efd_part``, macro clock pins       176.1 to 205.4       133.8 to 151.3       111.0 to 123.3
+===================================  ===================  ===================  ===================  ================
 
-The top's tree reaches each partition's ``clk`` pin one partition insertion delay earlier than its own
-registers, so the partitions' registers are clocked together with the top's. On paths from ``clk`` to
-``axi_clk`` registers the capturing registers are clocked 15.0 ps later than the launching ones at the slow
-corner and 1.5 ps later at the fast corner. From ``axi_clk`` to ``clk`` they are 10.9 ps earlier at the slow
-corner and 1.6 ps later at the fast corner. Both lie within the 30 ps that the specification sets. The spread
-of the top's ``clk`` registers is 41.3 ps slow and 25.9 ps fast.
+The top's tree reaches each partition's ``clk`` pin about one partition insertion delay earlier than its own
+registers, so that the partitions' registers are clocked close to the top's. The clock report gives these
+arrivals at the partitions' ``clk`` pins.
+
+==========================  ==========  =============  ==========
+Pin                         Slow (ps)   Typical (ps)   Fast (ps)
+==========================  ==========  =============  ==========
+``u_part0/clk``             148.4       112.8          92.6
+``u_part1/clk``             167.8       125.1          100.7
+``u_part2/clk``             158.6       120.5          98.8
+``u_part3/clk``             148.8       111.9          91.0
+==========================  ==========  =============  ==========
+
+With the partition's own mean insertion delay added, the mean arrival at a partition's registers lies between
+13.7 ps before the top's mean (``u_part0``, slow corner) and 12.5 ps after it (``u_part1``, fast corner).
+
+On paths from ``clk`` to ``axi_clk`` registers the capturing registers are clocked 4.4 ps earlier than the
+launching ones at the slow corner, 4.3 ps earlier at the typical corner and 6.0 ps earlier at the fast corner.
+From ``axi_clk`` to ``clk`` they are clocked at the same time at the slow corner, 1.1 ps later at the typical
+corner and 3.8 ps later at the fast corner. Both lie within the 30 ps that the specification sets.
 
 Budgets and the mean clock arrival
 ----------------------------------
@@ -247,9 +262,10 @@ Budgets and the mean clock arrival
 A port budget is the delay outside the block, counted from the mean clock arrival at the block's registers.
 The constraints take that reference from the sign-off command's helper (``at_mean_arrival``). Before the
 clock tree it is the ideal clock. Once the tree is built it refers every input and output delay to the mean
-arrival at the registers of that clock, at each corner. At the top the mean arrival of ``clk`` is 326.6 ps
-after the pin edge at the slow corner and 192.9 ps at the fast corner (clock report above). Sign-off's timer
-reads 328.5 ps and 194.5 ps on the same layout (top whole sign-off, commit c7ea87c).
+arrival at the registers of that clock, at each corner. At the top the mean arrival of ``clk`` is 327.4 ps
+after the pin edge at the slow corner, 240.8 ps at the typical corner and 192.2 ps at the fast corner (clock
+report above). Sign-off's timer reads 328.0 ps at the slow corner on the same layout (release candidate run, commit
+3179cf8).
 
 An input with a budget of 330 ps must therefore be valid no later than 330 ps after the mean arrival, 657 ps
 after the ``clk`` edge at the pin at the slow corner. Every minimum budget is 0, so an input must not change
@@ -325,9 +341,11 @@ Scan          ``scan_en``                                                      h
 The partition table of "Euclase-EFD interface", derived in "Euclase-EFD specification, Clock trees and
 partition budgets", gives other values for several of these ports (``cfg_*`` 500, ``res_*`` 550, status 450,
 ``enq_in_*`` 450, ``enq_out_*`` 495 and ``scan_out`` 4,000). The partition was signed off with the values
-above. Flat timing of both routed netlists with each copy's parasitics passes in every mode with +16.9 ps of
-setup and +9.8 ps of hold (``make checks``, flat-timing, commit 6aa49d4), so the difference does not reach the
-top's ports.
+above in the release candidate run, commit 3179cf8, with +22.5 ps of setup and +9.0 ps of hold. Its mean clock arrival
+there is 164.0 ps at the slow corner and 103.7 ps at the fast corner, and its port registers lie within 6.4 ps
+of it. Flat timing of both routed netlists with each copy's parasitics passes in every mode with +16.9 ps of
+setup and +5.6 ps of hold, so the difference does not reach the top's ports (``make checks``, flat-timing,
+commit 3179cf8).
 
 Resets and start-up
 ===================
@@ -356,8 +374,9 @@ The chip starts each copy as follows:
 state is unknown, and test mode could open every clock gate and bypass the reset synchronizers. Holding
 ``trst_n`` low in mission mode keeps the TAP in Test-Logic-Reset with test mode and the BIST run bit clear.
 The enqueue bus has no reset, and ``enq_out_valid`` becomes known two ``clk`` edges after ``enq_in_valid`` is.
-The four-state check shows no control output unknown after this sequence, on the RTL, the synthesized top and
-the routed netlists of both levels (``make checks``, xcheck, xcheck-netlist and xcheck-final, commit 6aa49d4).
+The four-state check shows no control output unknown after this sequence, on the RTL, the synthesized top
+and the routed netlists of both levels (``make checks``, xcheck, xcheck-netlist and xcheck-final, commit
+3179cf8).
 
 The zero sweep also runs when a BIST run ends or is aborted by a TAP reset, and a flow clear sweeps the
 flow-state table alone after a wait of 32 cycles. No port accepts a transfer during a sweep.
@@ -412,7 +431,7 @@ Scan
 
 A scan chain of ``efd_top`` runs from ``scan_in[i]`` through a top segment and a lockup latch into chain i mod 4
 of partition i div 4, and leaves that partition through a second lockup latch to ``scan_out[i]``. The figures
-are from the routed netlists (``make checks``, scan-part and scan-top, commit 6aa49d4).
+are from the routed netlists (``make checks``, scan-part and scan-top, commit 3179cf8).
 
 ==========  ======  ==================================================  ===============  =========================
 Level       Chains  Length (flops)                                      Lockup latches   Inversion
@@ -452,10 +471,10 @@ flow-state macros. All five are started and read through the TAP:
 4. Load ``MBIST_RUN`` with 0. The tables were swept as soon as the engines stopped, and the ready outputs
    return once the run bit is clear and the sweep has ended.
 
-A complete run shows a count of 770 ``clk`` cycles, against the specification's 20,000, with all 32 macros
-passing on the routed netlists of both levels (``make checks``, bist-netlist, commit 6aa49d4). At 1.2 GHz that
-is 0.64 us, about 32 ``tck`` cycles. The testbench reads the status every 400 ``clk`` cycles. A TAP reset aborts
-a run and is followed by the sweep. The registers, counters and epoch are kept through BIST.
+A complete run shows a count of 770 ``clk`` cycles, against the specification's 20,000. At 1.2 GHz that is
+0.64 us, about 32 ``tck`` cycles. The testbench reads the status every 400 ``clk`` cycles. A TAP reset aborts a
+run and is followed by the sweep. The registers, counters and epoch are kept through BIST. All 32 macros pass
+on the routed netlists of both levels (``make checks``, bist-netlist, commit 3179cf8).
 
 Hand-off views
 ==============
@@ -497,13 +516,13 @@ These figures rest on estimates:
 
 These items were not checked:
 
-- The sign-off command runs the DRC deck on a sample of windows. The top's run covered 160 of the die's 798
-  windows (commit c7ea87c) and the partition's 36 of 128 (commit 6aa49d4). Markers in the rules that stock
-  blocks also break (350,016 at the top, 36,046 in the partition) are not judged.
+- The sign-off command runs the DRC deck on a sample of windows, and markers in the rules that stock blocks
+  also break are not judged. In the release candidate run, commit 3179cf8, the partition's deck covered 36 of its 128
+  windows and left 36,046 such markers.
+  The top's deck in the release candidate run covers 160 of the die's 798 windows, the command's default.
+  That run left 350,159 such markers at the top.
 - The register-file macro has no layout in the kit. The GDS holds it as an empty cell, and DRC and LVS took it
   as its LEF pins.
 - The kit has no antenna rules, so antennas were not checked.
 - Skew between the ``clk`` and ``axi_clk`` pins has no budget of its own (see Clocks).
 - No capture patterns were generated or simulated. Scan was checked by shifting through every chain.
-- The top's whole sign-off run was not repeated on the bench that followed its last mutant tests. Its bench,
-  coverage, gate simulation and mutant checks were run again on that bench (runs/release_signoff.rst).

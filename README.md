@@ -14,36 +14,40 @@ The specification is doc/plan.rst, the ports and registers are in doc/interface.
 doc/design_review.rst. The RTL is frozen (doc/plan.rst, "RTL freeze").
 Chip integration of the hardened top is described in doc/integration.rst.
 
-## Status
+## Status: release 1.0 candidate
 
-Both levels pass the sign-off command whole, in all four modes: SIGNOFF PASS for `efd_part` (commits 33894c0
-and 6aa49d4) and for `efd_top` (commit c7ea87c, the same layout), with nothing in signoff/pending. The layouts were built
-from the committed files on a new machine with an empty build folder, and the project's own checks pass on them
-(`make checks` on commit 6aa49d4). The bench then gained tests for surviving mutants (commits 1ee23a8 and
-6aa49d4). The partition's whole run was repeated on that bench and passed again, and the top's bench, coverage, gate
-simulation and mutant checks were run again on it and pass (runs/release_signoff.rst). The top's whole run on the
-final bench was not repeated, since it takes about three and a half hours.
+The release candidate is commit 3179cf8. From a clean checkout with no build folder, one call of `make signoff`
+with the sign-off command's release bars (`SIGNOFF_FLAGS=--release`, under which nothing may be open) built
+both levels to GDS and gave SIGNOFF PASS for `efd_part`. For `efd_top` every check passed in all four modes
+except `record`, so the top's verdict was SIGNOFF FAIL: the figure record (runs/signoff.csv) still held the
+previous layout's cell area (7,957.6 um2) and wire length, which the intended removal of the crosstalk buffers
+moved by 16% and 4%. The project's own checks all passed, and `make handoff` wrote and checked the hand-off.
+The record was then renewed from the same layout with the command's `--record`, and the release waits for a
+whole run on that commit that passes (runs/release_1_0.rst). Every figure below comes from the candidate's run
+unless the table names another, and signoff/pending is empty.
 
-| Target | Limit | Measured | Run, commit |
+| Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock, slow corner, 5% OCV, 25 ps uncertainty, every mode | 833 ps | partition +22.5 ps; top +26.5 ps | whole runs, 6aa49d4 and c7ea87c |
-| Hold, every corner and mode, 8 ps uncertainty | 0 ps | partition +9.0 ps; top +12.3 ps | same |
-| Flat timing across the hierarchy, slow and fast, every mode | met | setup +16.9 ps, hold +9.8 ps | make checks (flat-timing), 6aa49d4 |
-| Sustained rate | 4 updates a cycle | 4.000 | bench +test=workload, 6aa49d4 |
-| Decision latency | 15 cycles at most | 14 | bench +test=latency, 6aa49d4 |
-| BIST, every macro, on the routed netlists through the TAP | under 20,000 cycles | 770 cycles, 32 of 32 pass | make checks (bist-netlist), 6aa49d4 |
-| Partition utilization | 53% | 53.1% | partition whole run, 6aa49d4 |
-| Channels between partitions | 12 um at most | 11.34 um | top_place, a47030c |
-| Static IR drop, sign-off's workload | 0.4% partition, 2% top | 0.16% partition; top 1.23% VDD, 1.27% VSS | whole runs, 6aa49d4 and c7ea87c |
-| Static IR drop at 1.25 times peak, project's report | 3% both levels | partition 0.26% VDD, 0.29% VSS; top 1.05% and 1.00%; both levels 1.32% VDD, 1.29% VSS | make checks (ir-report), 6aa49d4 |
-| SLVT share | 32% of cells | 10.0% partition, 14.1% top with partitions | make checks (slvt-share), 6aa49d4 |
-| Scan chain lengths | within 2% | partition 4 chains of 1,349 to 1,350 (0.07%); top 16 chains of 1,755 (0%) | make checks (scan-part, scan-top), 6aa49d4 |
-| Clock tree, slow corner | reported | partition 12.3 ps spread, 165 ps mean insertion, 41 ps slew; top `clk` 41.3 ps, 327 ps, 44 ps; `axi_clk` against `clk` 15.0 ps apart (30 ps at most) | efd_part-clock-report, efd_top-clock-report, 33894c0 |
-| Coverage of lines and branches | 90% | partition 98.7% and 97.1%; top 99.1% and 94.6% | partition whole run and efd_top.bench2, 6aa49d4 |
-| Mutants caught | 26 of 30, 14 of 20 | partition 28 and 18; top 29 and 18 | same |
-| Power, the bench's workload | reported | partition 32.4 mW; top 183.8 mW | whole runs, 6aa49d4 and c7ea87c |
-| Cells, all levels | about 110,000 placed | 190,134 placed (top 64,162, each partition 31,493); 136,789 from synthesis | same |
-| Sign-off, both levels, four modes | SIGNOFF PASS | PASS, PASS | runs/release_signoff.rst |
+| Core clock, slow corner, 5% OCV, 25 ps uncertainty, every mode | 833 ps | partition +22.5 ps; top +40.4 ps | candidate run, sign-off |
+| Hold, every corner and mode, 8 ps uncertainty | 0 ps | partition +9.0 ps; top +7.5 ps | candidate run, sign-off |
+| Flat timing across the hierarchy, slow and fast, every mode | met | setup +16.9 ps, hold +5.6 ps | candidate run, make checks (flat-timing) |
+| Sustained rate | 4 updates a cycle | 4.000 | candidate run, bench +test=workload |
+| Decision latency | 15 cycles at most | 14 | candidate run, bench +test=latency |
+| BIST, every macro, on the routed netlists through the TAP | under 20,000 cycles | 770 cycles, 32 of 32 pass | candidate run, make checks (bist-netlist) |
+| Partition utilization | 53% | 53.1% | candidate run, sign-off |
+| Outline | 12,603 um2 partition, 77,083 um2 top | 12,602 and 77,082 um2 | candidate run, sign-off goals |
+| Channels between partitions | 12 um at most | 11.34 um | candidate run's top DEF |
+| Static IR drop, sign-off's workload | 0.4% partition, 2% top | 0.16% partition; top 1.27% (worst rail) | candidate run, sign-off |
+| Static IR drop at 1.25 times peak, project's report | 3% both levels | partition 0.26% VDD, 0.29% VSS; top 1.10% and 1.00%; both levels 1.37% VDD, 1.29% VSS | candidate run, make checks (ir-report) |
+| SLVT share | 32% of cells | 10.0% partition, 12.3% top with partitions | candidate run, make checks (slvt-share) |
+| Scan chain lengths | within 2% | partition 4 chains of 1,349 to 1,350 (0.07%); top 16 chains of 1,755 (0%) | candidate run, make checks (scan-part, scan-top) |
+| Clock tree, slow corner | reported | partition 12.3 ps spread, 165 ps mean insertion, 41 ps slew; top `clk` 50.9 ps spread, 327 ps mean, 44.7 ps slew; `axi_clk` against `clk` 4.4 ps apart | candidate run, efd_part-clock-report, efd_top-clock-report |
+| Coverage of lines and branches | 90% | partition 98.7% and 97.1%; top 99.1% and 94.6% | candidate run, sign-off |
+| Mutants caught | 26 of 30, 14 of 20 | partition 28 and 19; top 29 and 19 | candidate run, sign-off |
+| Power, the bench's workload | reported | partition 32.4 mW; top 180.3 mW | candidate run, sign-off |
+| Cells, all levels | about 110,000 placed | 176,113 placed (top 50,141, each partition 31,493) | candidate run, sign-off |
+| Sign-off, both levels, four modes, release bars | SIGNOFF PASS | partition PASS; top FAIL on `record` alone, 29 checks passed | candidate run |
+| CI from an empty build folder and HOME | 20 minutes | 17 minutes | runs/ci_time.rst, d97dcd9 with the CI change |
 
 Every figure on a path through a macro is an estimate, because the register-file macro has a typical-only timing
 view. Sign-off counts each macro at the specification's 2 mW and reads the kit's macro view without its own
@@ -54,26 +58,35 @@ bench's workload, and they do not stand in for it.
 
 The plan's 40 macros assumed eight banks a partition; trial synthesis set six (runs/trial_synthesis.rst), so
 the design has 32 macros and the BIST reports 32. The cell count is well over the plan's estimate of about
-110,000 because of the top's hold and timing repair buffers (27,099 at the top) and the partitions' scan and
-repair cells.
+110,000. The top's own growth in layout was cut from 78% to 38% of its logic by turning off the router's
+crosstalk buffering and the hold padding before routing (runs/top_cells.rst).
 
-### Open items
+The hand-off (`make handoff`, build/handoff) holds for each level the GDS, LEF, Liberty at the slow, typical and
+fast corners, the routed netlist, SPEF at each corner, the routed database, SDC for each mode and corner with the
+budgets resolved to numbers, the chain-shift and BIST simulation logs on the routed netlists, the IR report at
+1.25 times peak, the reports of the constraint read-back and the pin check, and a checksum list. Chip integration
+is described in doc/integration.rst.
 
-- The top's whole run is on the bench before the last mutant tests. Its bench, coverage, gate simulation and
-  mutant checks were run again on the final bench. Power and IR read the workload run, which those tests left
-  unchanged (the partition's power is 32.43 mW in both of its runs), and the other checks do not read the bench.
-- Surviving mutants: partition 27, 29, 93 and 107, top 15, 99 and 105. Mutants 93 and 99, a forced scrub taken
-  for an empty update, are not caught, and the cause is not found; the others are argued unobservable from the
-  RTL, without a proof (runs/release_signoff.rst).
-- The top's DRC ran the deck on 160 of the die's 798 windows, the command's default sample.
-- CI took 40 minutes at commit 6aa49d4, against its 20-minute aim. The bench's runs now take 40 to 44 s in
-  all, against 25 s before the last mutant tests.
-- Paths through the register-file macro are estimates, since its timing view is typical only.
-- The cell count is well over the estimate, mostly from the top's repair buffers.
-- The hand-off has LEF and Liberty views of the partition only. The top's constraints set a driving cell on
-  every input, which a timing view of the top would count into its arcs, so no view of the top is written.
-- The bench's model sets each bank's scrub row to 0 after a BIST run, where the RTL keeps it until reset; the
-  specification leaves this open.
+### Open weaknesses
+
+- The release is not yet signed off: the candidate's whole run failed the top's `record` check, whose figures
+  were renewed afterwards, and a whole run of the renewed commit has not yet given SIGNOFF PASS at both levels.
+- Surviving mutants: partition 27, 29 and 107, top 15 and 105. Each is argued unobservable at the ports from
+  the RTL and from simulations of scratch copies, without a proof (runs/mutant_survivors.rst).
+- The top's DRC ran the deck on 160 of the die's 798 windows and the partition's on 36 of 128, the command's
+  default sample. The other windows were not checked.
+- Paths through the register-file macro are estimates, since its timing view is typical only, and so is every
+  power and IR figure that includes the macros.
+- CI met its 20-minute aim at 17 minutes, measured while other work shared the machine; the top's bench,
+  coverage and mutants set its time.
+- The cell count, 176,113 placed, is well over the specification's 110,000. About 277 placement buffers stand
+  in series with the enqueue port buffers at the die edge, a known waste that was not removed
+  (runs/top_cells.rst).
+- The partition's constraints put 400 ps on every input and 500 ps on every output instead of the plan's
+  derived budgets; the boundary is judged by flat timing (doc/plan.rst, "Clock trees and partition budgets").
+- No capture patterns were generated or simulated; scan was checked by shifting through every chain. Two
+  synchronizer flops of the test-mode and BIST-run paths sit on the chains (doc/integration.rst).
+- The routed database in the hand-off is in the layout tool's own format.
 
 ## Building and testing
 
@@ -97,20 +110,21 @@ From an empty build folder and an empty HOME, `.ci/run` passed in 17 minutes in 
 36.5 minutes with the steps in sequence, on the same machine while other work was running on it
 (runs/ci_time.rst). The top's bench, coverage and mutants set the time.
 
-`make signoff` builds both levels from the committed files to GDS and views, runs the sign-off command on each
-and then the project's own checks (`make checks`): the four-state reset check on the RTL, the synthesized top
-and the routed netlists, scan shift through every chain of both routed levels, the BIST run on the routed
-netlists, the SLVT share, the IR report at 1.25 times peak, and flat timing of both routed netlists with each
-partition copy's parasitics in every mode at the slow and fast corners. It ends with both levels' clock
-reports and layout pictures. `make handoff` collects the GDS, LEF, Liberty views, netlists, parasitics and
-constraints of both levels in build/handoff with a checksum list. The constraints source the sign-off command's
-helper for port budgets from the mean clock arrival (/opt/signoff/sdc.tcl), so an integrator needs that command
-too.
+`make signoff` builds both levels from the committed files to GDS and views, runs the sign-off command on each,
+one after the other on 15 cores, and then the project's own checks (`make checks`): the four-state reset check
+on the RTL, the synthesized top and the routed netlists, scan shift through every chain of both routed levels,
+the BIST run on the routed netlists, the SLVT share, the IR report at 1.25 times peak, and flat timing of both
+routed netlists with each partition copy's parasitics in every mode at the slow and fast corners. It ends with
+both levels' clock reports and layout pictures. `SIGNOFF_FLAGS=--release` applies the release bars. From a
+clean checkout of the release commit it took 2 hours 18 minutes, of which the build to GDS took 9 minutes and the
+top's timing audits most of the rest.
 
-On a new machine with an empty build folder, `make efd_part-final efd_part-views efd_top-final` from commit
-33894c0 rebuilt both levels in about 16 minutes, and the top's ECO rounds repeated the earlier run's figures to
-the picosecond (runs/release_signoff.rst). The parts of `make signoff` were run one by one for these figures,
-not as one call of the target.
+`make handoff` writes the hand-off of both levels to build/handoff. The top's timing views are written, one
+corner a session as the partition's are, from sdc/efd_top_views.sdc, which reads the top's constraints without
+their driving cells. The hand-off SDC is written from the routed design with the port budgets resolved, so that
+it reads without the sign-off command, and each file is read back on the routed netlist and must give the
+project constraints' worst setup and hold slack. The ports of every LEF and Liberty view are checked against
+the netlist's.
 
 The top's detailed route stops on the router's time limit and leaves its last markers to a scripted ECO stage
 on the routed database, which also repairs hold and setup in rounds (runs/top_route.rst, runs/top_closure.rst).
@@ -130,10 +144,10 @@ simulation and equivalence run on the tools named in tools/README.rst.
 | tb/ | the self-checking testbench |
 | model/ | Python reference model, the hash rank measure and the Murphi models of the flow-state table |
 | tests/ | the project's own checks (checks.mk), the reference model's trace and faulty macro models in tests/cases/ |
-| sdc/ | constraints of each level, all four modes |
+| sdc/ | constraints of each level, all four modes, and the top's constraints for its timing views |
 | flow/ | floorplan, power grid, placement, scan, clock, route and ECO scripts of each level |
 | scripts/ | scripts of the project's own checks |
 | signoff/ | sign-off configuration, the locked limits and the open items |
-| tools/ | the tool-specific make includes, synthesis script and equivalence jobs |
+| tools/ | the tool-specific make includes, synthesis script, the router's own settings and equivalence jobs |
 | runs/ | table of runs and a record of each run that decided something |
-| doc/ | specification, interface, review table and layout pictures |
+| doc/ | specification, interface, integration manual, review table and layout pictures |
