@@ -23,16 +23,16 @@ efd_top,bench_drop_rate,0.007703
 efd_top,bench_notices_per_cycle,1.7485
 efd_top,bench_updates_per_cycle,4
 efd_top,bench_window_cycles,4000
-efd_top,cell_area_um2,7957.63
+efd_top,cell_area_um2,6656.83
 efd_top,core_area_um2,77082.5
 efd_top,die_area_um2,77082.5
 efd_top,excepted_endpoints,7901
 efd_top,exceptions,25
-efd_top,hold_slack_ns,0.01234
+efd_top,hold_slack_ns,0.007516
 efd_top,max_delays_ns,15.833
 efd_top,period_ns,0.833
-efd_top,power_mw,183.808
-efd_top,setup_slack_ns,0.026494
+efd_top,power_mw,180.277
+efd_top,setup_slack_ns,0.040444
 efd_top,synth_cells,36074
 efd_top,timed_endpoints,71093
-efd_top,wire_length_um,717731
+efd_top,wire_length_um,688673
