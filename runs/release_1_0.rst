@@ -83,8 +83,8 @@ of commit c7ea87c. The layout change of runs/top_cells.rst was meant to move the
 the wire length by 4%, and the power, at 180.28 mW against 183.81 mW, lay 1.9% off, just inside. The figures
 were not renewed after that change, which was the fault. They were renewed with the command's own
 ``--record`` on the same layout (``--only size,placement,routing,power,slack``; the routed DEFs of the working
-build are byte for byte the candidate's), and the file was committed. The release waits for a whole run of that
-commit that passes.
+build are byte for byte the candidate's), and the file was committed as 8f2c812. The release waits for a whole
+run of that commit from a clean checkout that passes.
 
 =====================================  ==================  ===================
 Figure                                 efd_part            efd_top

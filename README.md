@@ -22,8 +22,8 @@ both levels to GDS and gave SIGNOFF PASS for `efd_part`. For `efd_top` every che
 except `record`, so the top's verdict was SIGNOFF FAIL: the figure record (runs/signoff.csv) still held the
 previous layout's cell area (7,957.6 um2) and wire length, which the intended removal of the crosstalk buffers
 moved by 16% and 4%. The project's own checks all passed, and `make handoff` wrote and checked the hand-off.
-The record was then renewed from the same layout with the command's `--record`, and the release waits for a
-whole run on that commit that passes (runs/release_1_0.rst). Every figure below comes from the candidate's run
+The record was then renewed from the same layout with the command's `--record` (commit 8f2c812), and the
+release waits for a whole run of that commit from a clean checkout that passes (runs/release_1_0.rst). Every figure below comes from the candidate's run
 unless the table names another, and signoff/pending is empty.
 
 | Target | Limit | Measured | Run |
