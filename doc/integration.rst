@@ -8,8 +8,8 @@ serves four ingress pipelines and has its own ports, clocks, resets, TAP, scan p
 nothing is shared between the two copies inside the block.
 
 The ports, field layouts, registers and the behaviour of each reset are specified in "Euclase-EFD interface",
-and the design in "Euclase-EFD specification". Coordinates come from the routed DEFs of the release candidate run, commit
-3179cf8 (build/efd_top/final.def and build/efd_part/final.def, runs/release_1_0.rst). Every other figure names
+and the design in "Euclase-EFD specification". Coordinates come from the routed DEFs of the release run, commit
+8f2c812 (build/efd_top/final.def and build/efd_part/final.def, runs/release_1_0.rst). Every other figure names
 the run and commit that gave it.
 
 Outline
@@ -167,10 +167,10 @@ Power and IR drop
 =========================================  ===========================  ===================================================
 Load                                       Power                        Run
 =========================================  ===========================  ===================================================
-``efd_part``, the bench's workload         32.4 mW                      release candidate run, commit 3179cf8 (runs/release_1_0.rst)
-``efd_top`` with its partitions, the       180.3 mW, of which 146.8 mW  release candidate run, commit 3179cf8
+``efd_part``, the bench's workload         32.4 mW                      release run, commit 8f2c812 (runs/release_1_0.rst)
+``efd_top`` with its partitions, the       180.3 mW, of which 146.8 mW  release run, commit 8f2c812
 bench's workload                           in partitions and macros
-``efd_part``, peak workload                42.7 mW                      ``make checks`` (ir-report), commit 3179cf8
+``efd_part``, peak workload                42.7 mW                      ``make checks`` (ir-report), commit 8f2c812
 ``efd_top`` with its partitions, peak      203.8 mW                     same
 workload
 ``efd_top`` at 1.25 times peak             254.8 mW, 364 mA at 0.70 V   1.25 times the row above
@@ -184,9 +184,9 @@ flow-state macros at 2 mW and 17.0 mW of its own cells.
 =========================================  ==============================  =======  ======================================
 Drop                                       Value                           Limit    Run
 =========================================  ==============================  =======  ======================================
-``efd_part``, the bench's workload         0.145% VDD, 0.161% VSS          0.4%     release candidate run, 3179cf8
-``efd_top``, the bench's workload          1.22% VDD, 1.27% VSS            2.0%     release candidate run, 3179cf8
-``efd_part``, 1.25 times peak              0.264% VDD, 0.293% VSS          0.5%     ``make checks`` (ir-report), 3179cf8
+``efd_part``, the bench's workload         0.145% VDD, 0.161% VSS          0.4%     release run, 8f2c812
+``efd_top``, the bench's workload          1.22% VDD, 1.27% VSS            2.0%     release run, 8f2c812
+``efd_part``, 1.25 times peak              0.264% VDD, 0.293% VSS          0.5%     ``make checks`` (ir-report), 8f2c812
 ``efd_top``, 1.25 times peak               1.102% VDD, 0.996% VSS          2.5%     same
 Both levels, 1.25 times peak               1.366% VDD, 1.289% VSS          3.0%     same
 =========================================  ==============================  =======  ======================================
@@ -213,7 +213,7 @@ domains is timed as synchronous with the pins' edges coincident. Skew between th
 for in sign-off, and the crossing paths' own slack is not reported apart from the rest. The AXI4-Lite master
 must run on ``axi_clk``. Skew up to the top's worst hold slack over all paths cannot make a path between the
 domains fail, and larger skew was not analysed. That slack is 7.5 ps, with setup at +40.4 ps (release
-candidate run, commit 3179cf8).
+candidate run, commit 8f2c812).
 
 Insertion delay
 ---------------
@@ -221,7 +221,7 @@ Insertion delay
 The insertion delays below are measured from each level's clock pins, with the driving cell that the
 constraints set on them, and come from build/efd_top/clock_report.txt and build/efd_part/clock_report.txt. The
 make targets ``efd_top-clock-report`` and ``efd_part-clock-report`` write them, and ``make signoff`` runs both at
-its end. The figures are from the layouts of the release candidate run, commit 3179cf8 (runs/release_1_0.rst). Each
+its end. The figures are from the layouts of the release run, commit 8f2c812 (runs/release_1_0.rst). Each
 corner gives the minimum, mean and maximum over the registers, and the spread (maximum less minimum) is listed
 for the slow, typical and fast corners in turn.
 
@@ -264,8 +264,8 @@ The constraints take that reference from the sign-off command's helper (``at_mea
 clock tree it is the ideal clock. Once the tree is built it refers every input and output delay to the mean
 arrival at the registers of that clock, at each corner. At the top the mean arrival of ``clk`` is 327.4 ps
 after the pin edge at the slow corner, 240.8 ps at the typical corner and 192.2 ps at the fast corner (clock
-report above). Sign-off's timer reads 328.0 ps at the slow corner on the same layout (release candidate run, commit
-3179cf8).
+report above). Sign-off's timer reads 328.0 ps at the slow corner on the same layout (release run, commit
+8f2c812).
 
 An input with a budget of 330 ps must therefore be valid no later than 330 ps after the mean arrival, 657 ps
 after the ``clk`` edge at the pin at the slow corner. Every minimum budget is 0, so an input must not change
@@ -341,11 +341,11 @@ Scan          ``scan_en``                                                      h
 The partition table of "Euclase-EFD interface", derived in "Euclase-EFD specification, Clock trees and
 partition budgets", gives other values for several of these ports (``cfg_*`` 500, ``res_*`` 550, status 450,
 ``enq_in_*`` 450, ``enq_out_*`` 495 and ``scan_out`` 4,000). The partition was signed off with the values
-above in the release candidate run, commit 3179cf8, with +22.5 ps of setup and +9.0 ps of hold. Its mean clock arrival
+above in the release run, commit 8f2c812, with +22.5 ps of setup and +9.0 ps of hold. Its mean clock arrival
 there is 164.0 ps at the slow corner and 103.7 ps at the fast corner, and its port registers lie within 6.4 ps
 of it. Flat timing of both routed netlists with each copy's parasitics passes in every mode with +16.9 ps of
 setup and +5.6 ps of hold, so the difference does not reach the top's ports (``make checks``, flat-timing,
-commit 3179cf8).
+commit 8f2c812).
 
 Resets and start-up
 ===================
@@ -376,7 +376,7 @@ state is unknown, and test mode could open every clock gate and bypass the reset
 The enqueue bus has no reset, and ``enq_out_valid`` becomes known two ``clk`` edges after ``enq_in_valid`` is.
 The four-state check shows no control output unknown after this sequence, on the RTL, the synthesized top
 and the routed netlists of both levels (``make checks``, xcheck, xcheck-netlist and xcheck-final, commit
-3179cf8).
+8f2c812).
 
 The zero sweep also runs when a BIST run ends or is aborted by a TAP reset, and a flow clear sweeps the
 flow-state table alone after a wait of 32 cycles. No port accepts a transfer during a sweep.
@@ -431,7 +431,7 @@ Scan
 
 A scan chain of ``efd_top`` runs from ``scan_in[i]`` through a top segment and a lockup latch into chain i mod 4
 of partition i div 4, and leaves that partition through a second lockup latch to ``scan_out[i]``. The figures
-are from the routed netlists (``make checks``, scan-part and scan-top, commit 3179cf8).
+are from the routed netlists (``make checks``, scan-part and scan-top, commit 8f2c812).
 
 ==========  ======  ==================================================  ===============  =========================
 Level       Chains  Length (flops)                                      Lockup latches   Inversion
@@ -474,7 +474,7 @@ flow-state macros. All five are started and read through the TAP:
 A complete run shows a count of 770 ``clk`` cycles, against the specification's 20,000. At 1.2 GHz that is
 0.64 us, about 32 ``tck`` cycles. The testbench reads the status every 400 ``clk`` cycles. A TAP reset aborts a
 run and is followed by the sweep. The registers, counters and epoch are kept through BIST. All 32 macros pass
-on the routed netlists of both levels (``make checks``, bist-netlist, commit 3179cf8).
+on the routed netlists of both levels (``make checks``, bist-netlist, commit 8f2c812).
 
 Hand-off views
 ==============
@@ -517,9 +517,9 @@ These figures rest on estimates:
 These items were not checked:
 
 - The sign-off command runs the DRC deck on a sample of windows, and markers in the rules that stock blocks
-  also break are not judged. In the release candidate run, commit 3179cf8, the partition's deck covered 36 of its 128
+  also break are not judged. In the release run, commit 8f2c812, the partition's deck covered 36 of its 128
   windows and left 36,046 such markers.
-  The top's deck in the release candidate run covers 160 of the die's 798 windows, the command's default.
+  The top's deck in the release run covers 160 of the die's 798 windows, the command's default.
   That run left 350,159 such markers at the top.
 - The register-file macro has no layout in the kit. The GDS holds it as an empty cell, and DRC and LVS took it
   as its LEF pins.

@@ -20,6 +20,8 @@ top, rebuilt           sign-off   +26.5       0            +12.3      74 adj.   
 top, cells fixed       sign-off   +40.4       0            +7.5       not read  0      6,657          top_cells
 partition, candidate   sign-off   +22.5       0            +9.0       0         0      4,420          release_1_0
 top, candidate         sign-off   +40.4       0            +7.5       not read  0      6,657          release_1_0
+partition, release     sign-off   +22.5       0            +9.0       0         0      4,420          release_1_0
+top, release           sign-off   +40.4       0            +7.5       not read  0      6,657          release_1_0
 =====================  =========  ==========  ===========  =========  ========  =====  =============  ==========
 
 Figures marked (GR) are the flow's own report after global route, not sign-off's. Overflow marked adj. is the

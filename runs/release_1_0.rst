@@ -129,3 +129,28 @@ view equal the routed netlist's (the top's 4,896 pins, 2,684 in and 2,212 out; t
 chain-shift, BIST and IR logs of ``make checks`` were copied in and their results parsed again.
 
 The layout pictures in doc/images are those of this run.
+
+The release run
+---------------
+
+The renewed commit 8f2c812 was cloned into a new folder with an empty build folder, and the same two calls were
+made: ``make signoff SIGNOFF_FLAGS=--release`` took 2 hours 18 minutes and ``make handoff``
+2 minutes. The routed DEFs of both levels were byte for byte the
+candidate's, and every figure above came out the same. Both levels gave SIGNOFF PASS under the release bars,
+the project's checks passed and the hand-off passed its read-back and pin checks::
+
+    SIGNOFF PASS efd_part: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    PASS  gatesim      18 of 18 items passed, 1520 s
+    PASS  drc          3 of 3 items passed, 2214 s
+    PASS  mutants      2 of 2 items passed, 2361 s
+    PASS  clocks       44 of 44 items passed, 6407 s
+    PASS  sdc          40 of 40 items passed, 6418 s
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  goals        4 of 4 items passed, 0 s
+    PASS  record       21 of 21 items passed, 0 s
+    SIGNOFF PASS efd_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+    FLAT TIMING PASS
+    SDC READBACK PASS
+    VIEW PINS PASS
+
+Release 1.0 is commit 8f2c812.

@@ -14,39 +14,38 @@ The specification is doc/plan.rst, the ports and registers are in doc/interface.
 doc/design_review.rst. The RTL is frozen (doc/plan.rst, "RTL freeze").
 Chip integration of the hardened top is described in doc/integration.rst.
 
-## Status: release 1.0 candidate
+## Release 1.0
 
-The release candidate is commit 3179cf8. From a clean checkout with no build folder, one call of `make signoff`
-with the sign-off command's release bars (`SIGNOFF_FLAGS=--release`, under which nothing may be open) built
-both levels to GDS and gave SIGNOFF PASS for `efd_part`. For `efd_top` every check passed in all four modes
-except `record`, so the top's verdict was SIGNOFF FAIL: the figure record (runs/signoff.csv) still held the
-previous layout's cell area (7,957.6 um2) and wire length, which the intended removal of the crosstalk buffers
-moved by 16% and 4%. The project's own checks all passed, and `make handoff` wrote and checked the hand-off.
-The record was then renewed from the same layout with the command's `--record` (commit 8f2c812), and the
-release waits for a whole run of that commit from a clean checkout that passes (runs/release_1_0.rst). Every figure below comes from the candidate's run
-unless the table names another, and signoff/pending is empty.
+Release 1.0 is commit 8f2c812. From a clean checkout with an empty build folder, one call of `make signoff` with
+the sign-off command's release bars (`SIGNOFF_FLAGS=--release`, under which nothing may be open) built both
+levels to GDS and gave SIGNOFF PASS for `efd_part` and for `efd_top` in all four modes, and the project's own
+checks passed. `make handoff` then wrote the hand-off, and its constraint read-back and pin checks passed
+(runs/release_1_0.rst). signoff/pending is empty. A first whole run of commit 3179cf8 had failed only the top's
+`record` check, because the recorded figures still held the earlier layout's; they were renewed in 8f2c812,
+which changes nothing else, and its run gave the same layouts and figures. The figures below come from these
+runs.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock, slow corner, 5% OCV, 25 ps uncertainty, every mode | 833 ps | partition +22.5 ps; top +40.4 ps | candidate run, sign-off |
-| Hold, every corner and mode, 8 ps uncertainty | 0 ps | partition +9.0 ps; top +7.5 ps | candidate run, sign-off |
-| Flat timing across the hierarchy, slow and fast, every mode | met | setup +16.9 ps, hold +5.6 ps | candidate run, make checks (flat-timing) |
-| Sustained rate | 4 updates a cycle | 4.000 | candidate run, bench +test=workload |
-| Decision latency | 15 cycles at most | 14 | candidate run, bench +test=latency |
-| BIST, every macro, on the routed netlists through the TAP | under 20,000 cycles | 770 cycles, 32 of 32 pass | candidate run, make checks (bist-netlist) |
-| Partition utilization | 53% | 53.1% | candidate run, sign-off |
-| Outline | 12,603 um2 partition, 77,083 um2 top | 12,602 and 77,082 um2 | candidate run, sign-off goals |
-| Channels between partitions | 12 um at most | 11.34 um | candidate run's top DEF |
-| Static IR drop, sign-off's workload | 0.4% partition, 2% top | 0.16% partition; top 1.27% (worst rail) | candidate run, sign-off |
-| Static IR drop at 1.25 times peak, project's report | 3% both levels | partition 0.26% VDD, 0.29% VSS; top 1.10% and 1.00%; both levels 1.37% VDD, 1.29% VSS | candidate run, make checks (ir-report) |
-| SLVT share | 32% of cells | 10.0% partition, 12.3% top with partitions | candidate run, make checks (slvt-share) |
-| Scan chain lengths | within 2% | partition 4 chains of 1,349 to 1,350 (0.07%); top 16 chains of 1,755 (0%) | candidate run, make checks (scan-part, scan-top) |
-| Clock tree, slow corner | reported | partition 12.3 ps spread, 165 ps mean insertion, 41 ps slew; top `clk` 50.9 ps spread, 327 ps mean, 44.7 ps slew; `axi_clk` against `clk` 4.4 ps apart | candidate run, efd_part-clock-report, efd_top-clock-report |
-| Coverage of lines and branches | 90% | partition 98.7% and 97.1%; top 99.1% and 94.6% | candidate run, sign-off |
-| Mutants caught | 26 of 30, 14 of 20 | partition 28 and 19; top 29 and 19 | candidate run, sign-off |
-| Power, the bench's workload | reported | partition 32.4 mW; top 180.3 mW | candidate run, sign-off |
-| Cells, all levels | about 110,000 placed | 176,113 placed (top 50,141, each partition 31,493) | candidate run, sign-off |
-| Sign-off, both levels, four modes, release bars | SIGNOFF PASS | partition PASS; top FAIL on `record` alone, 29 checks passed | candidate run |
+| Core clock, slow corner, 5% OCV, 25 ps uncertainty, every mode | 833 ps | partition +22.5 ps; top +40.4 ps | release run, sign-off |
+| Hold, every corner and mode, 8 ps uncertainty | 0 ps | partition +9.0 ps; top +7.5 ps | release run, sign-off |
+| Flat timing across the hierarchy, slow and fast, every mode | met | setup +16.9 ps, hold +5.6 ps | release run, make checks (flat-timing) |
+| Sustained rate | 4 updates a cycle | 4.000 | release run, bench +test=workload |
+| Decision latency | 15 cycles at most | 14 | release run, bench +test=latency |
+| BIST, every macro, on the routed netlists through the TAP | under 20,000 cycles | 770 cycles, 32 of 32 pass | release run, make checks (bist-netlist) |
+| Partition utilization | 53% | 53.1% | release run, sign-off |
+| Outline | 12,603 um2 partition, 77,083 um2 top | 12,602 and 77,082 um2 | release run, sign-off goals |
+| Channels between partitions | 12 um at most | 11.34 um | release run's top DEF |
+| Static IR drop, sign-off's workload | 0.4% partition, 2% top | 0.16% partition; top 1.27% (worst rail) | release run, sign-off |
+| Static IR drop at 1.25 times peak, project's report | 3% both levels | partition 0.26% VDD, 0.29% VSS; top 1.10% and 1.00%; both levels 1.37% VDD, 1.29% VSS | release run, make checks (ir-report) |
+| SLVT share | 32% of cells | 10.0% partition, 12.3% top with partitions | release run, make checks (slvt-share) |
+| Scan chain lengths | within 2% | partition 4 chains of 1,349 to 1,350 (0.07%); top 16 chains of 1,755 (0%) | release run, make checks (scan-part, scan-top) |
+| Clock tree, slow corner | reported | partition 12.3 ps spread, 165 ps mean insertion, 41 ps slew; top `clk` 50.9 ps spread, 327 ps mean, 44.7 ps slew; `axi_clk` against `clk` 4.4 ps apart | release run, efd_part-clock-report, efd_top-clock-report |
+| Coverage of lines and branches | 90% | partition 98.7% and 97.1%; top 99.1% and 94.6% | release run, sign-off |
+| Mutants caught | 26 of 30, 14 of 20 | partition 28 and 19; top 29 and 19 | release run, sign-off |
+| Power, the bench's workload | reported | partition 32.4 mW; top 180.3 mW | release run, sign-off |
+| Cells, all levels | about 110,000 placed | 176,113 placed (top 50,141, each partition 31,493) | release run, sign-off |
+| Sign-off, both levels, four modes, release bars | SIGNOFF PASS | PASS, PASS | release run |
 | CI from an empty build folder and HOME | 20 minutes | 17 minutes | runs/ci_time.rst, d97dcd9 with the CI change |
 
 Every figure on a path through a macro is an estimate, because the register-file macro has a typical-only timing
@@ -69,8 +68,6 @@ is described in doc/integration.rst.
 
 ### Open weaknesses
 
-- The release is not yet signed off: the candidate's whole run failed the top's `record` check, whose figures
-  were renewed afterwards, and a whole run of the renewed commit has not yet given SIGNOFF PASS at both levels.
 - Surviving mutants: partition 27, 29 and 107, top 15 and 105. Each is argued unobservable at the ports from
   the RTL and from simulations of scratch copies, without a proof (runs/mutant_survivors.rst).
 - The top's DRC ran the deck on 160 of the die's 798 windows and the partition's on 36 of 128, the command's
