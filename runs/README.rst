@@ -14,7 +14,7 @@ partition, 6 banks     sign-off   +24.1       0            -43.7      0         
 partition, scan fixed  sign-off   +22.5       0            +9.0       0         0      4,420          part_route_signoff
 top                    route      +16.5 (GR)  0 (GR)       not read   2 tracks  13     not read       top_route
 top, ECO               sign-off   +21.9       0            +10.4      2 tracks  0      7,561          top_signoff
-partition, final bench sign-off   +22.5       0            +9.0       0         0      4,420          top_signoff
+partition, new bench   sign-off   +22.5       0            +9.0       0         0      4,420          top_signoff
 partition, rebuilt     sign-off   +22.5       0            +9.0       0         0      4,420          release_signoff
 top, rebuilt           sign-off   +26.5       0            +12.3      74 adj.   0      7,958          release_signoff
 top, cells fixed       sign-off   +40.4       0            +7.5       not read  0      6,657          top_cells
