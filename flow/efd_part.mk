@@ -68,9 +68,9 @@ PART_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=
   -o $(PART_RESULTS)/1_2_yosys.v -o $(PART_RESULTS)/1_2_yosys.sdc
 
 PART_FLOORPLAN_INPUTS := $(PART_CONFIG) $(addprefix $(PROJECT_ROOT)/flow/,efd_part/floorplan.tcl efd_part/pins.tcl \
-  efd_part/pdn.tcl scripts/scan_swap.tcl) $(PROJECT_ROOT)/tools/flow.mk
-PART_PLACE_INPUTS := $(addprefix $(PROJECT_ROOT)/flow/,efd_part/global_place.tcl scripts/place_clock_gates.tcl \
-  scripts/scan_stitch.tcl)
+  efd_part/pdn.tcl efd_part/macro_ties.tcl scripts/scan_swap.tcl) $(PROJECT_ROOT)/tools/flow.mk
+PART_PLACE_INPUTS := $(addprefix $(PROJECT_ROOT)/flow/,efd_part/router.tcl efd_part/global_place.tcl \
+  scripts/place_clock_gates.tcl scripts/scan_stitch.tcl) $(PROJECT_ROOT)/tools/router_settings.tcl
 
 $(PART_STAMPS)/floorplan.sha: FORCE
 	$(call content_stamp,$(PART_FLOORPLAN_INPUTS),$(FLOW_HOME),rm -f $(PART_RESULTS)/2_1_floorplan.odb;)
@@ -100,10 +100,11 @@ $(PART_RESULTS)/4_cts.odb: $(PART_RESULTS)/3_place.odb $(PART_STAMPS)/cts.sha
 efd_part-cts: $(PART_RESULTS)/4_cts.odb
 
 # global route with its repair, antennas, detailed route and filler cells
-PART_ROUTE_INPUTS := $(addprefix $(PROJECT_ROOT)/flow/efd_part/,detail_route.tcl detail_route_done.tcl)
+PART_ROUTE_INPUTS := $(addprefix $(PROJECT_ROOT)/flow/efd_part/,router.tcl detail_route.tcl detail_route_done.tcl) \
+  $(PROJECT_ROOT)/tools/router_settings.tcl
 
 $(PART_STAMPS)/route.sha: FORCE
-	$(call content_stamp,$(PART_ROUTE_INPUTS),,rm -f $(PART_RESULTS)/5_2_route.odb;)
+	$(call content_stamp,$(PART_ROUTE_INPUTS),,rm -f $(PART_RESULTS)/5_1_grt.odb;)
 
 $(PART_RESULTS)/5_3_fillcell.odb: $(PART_RESULTS)/4_cts.odb $(PART_STAMPS)/route.sha
 	$(PART_ORFS) $@ $(PART_RESULTS)/5_1_grt.sdc

@@ -37,8 +37,12 @@ export PDN_M6_STRAPS = 0.288 0.096 5.4 0.513
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M6
 
+# the router's own settings, sourced before global placement and global route
+export ROUTER_SETTINGS_TCL ?= $(abspath $(EFD_PART_FLOW)/../../tools/router_settings.tcl)
+
 # placement
 export PLACE_DENSITY = 0.55
+export PRE_GLOBAL_PLACE_TCL = $(EFD_PART_FLOW)/router.tcl
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL = $(EFD_PART_FLOW)/global_place.tcl
@@ -52,7 +56,15 @@ export EFD_PART_SDC ?= $(abspath $(EFD_PART_FLOW)/../../sdc/efd_part.sdc)
 
 # repair, at the slow corner for setup and at both for hold
 export SETUP_SLACK_MARGIN = 0
-export HOLD_SLACK_MARGIN = 10
+
+# Before routing, hold is repaired only where it misses: a margin just under zero also stops the repair from
+# padding paths that already pass. The ECO on extracted wires then adds a small margin, since the flow's final
+# hold has come within 1 ps of sign-off's, which already holds 8 ps of uncertainty.
+export HOLD_SLACK_MARGIN = -0.5
+export ECO_HOLD_MARGIN = 3
+
+# global route
+export PRE_GLOBAL_ROUTE_TCL = $(EFD_PART_FLOW)/router.tcl
 
 # detailed route: M5 beside the macro pins is closed while it runs
 export PRE_DETAIL_ROUTE_TCL = $(EFD_PART_FLOW)/detail_route.tcl

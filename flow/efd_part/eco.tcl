@@ -1,6 +1,11 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_3_fillcell.odb 5_1_grt.sdc
 source $::env(EFD_PART_FLOW)/constraints.tcl
+
+# The flow's own stages set this list each time; without it the hold repair below sizes buffers into the
+# delay cells that the list bars.
+set_dont_use $::env(DONT_USE_CELLS)
+
 set block [ord::get_db_block]
 
 proc marker_nets {report} {
@@ -67,7 +72,8 @@ set setup_slack [worst_slack -max]
 set hold_slack [worst_slack -min]
 puts "eco: before, [slack_summary]"
 
-if {$setup_slack < 0 || $hold_slack < 0} {
+# hold was repaired before routing only where it missed, so the margin is added here, on extracted wires
+if {$setup_slack < 0 || $hold_slack < $::env(ECO_HOLD_MARGIN)} {
   # cells as they stand, to find afterwards the nets whose pins were changed or moved
   set before {}
   foreach inst [$block getInsts] {
@@ -76,7 +82,7 @@ if {$setup_slack < 0 || $hold_slack < 0} {
 
   remove_fillers
   global_route -start_incremental
-  repair_timing -setup_margin 0 -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+  repair_timing -setup_margin 0 -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
   detailed_placement
 
   set touched {}

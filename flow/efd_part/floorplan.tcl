@@ -138,3 +138,6 @@ foreach inst $macros {
   puts [format "floorplan: %-36s %-3s %8.3f %8.3f" [$inst getName] [$inst getOrient] \
     [expr {double([$box xMin]) / $dbu}] [expr {double([$box yMin]) / $dbu}]]
 }
+
+# tied macro pins
+source $::env(EFD_PART_FLOW)/macro_ties.tcl
