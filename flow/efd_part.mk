@@ -88,8 +88,8 @@ efd_part-floorplan: $(PART_RESULTS)/2_floorplan.odb
 efd_part-place: $(PART_RESULTS)/3_place.odb
 
 # clock tree and the timing repair behind it
-PART_CTS_INPUTS := $(addprefix $(PROJECT_ROOT)/flow/,efd_part/pre_cts.tcl efd_part/cts.tcl efd_part/constraints.tcl \
-  scripts/macro_clock_detach.tcl scripts/macro_clock_attach.tcl) $(PART_SDC)
+PART_CTS_INPUTS := $(addprefix $(PROJECT_ROOT)/flow/,efd_part/pre_cts.tcl efd_part/cts.tcl efd_part/enqueue_clock.tcl \
+  efd_part/constraints.tcl scripts/macro_clock_detach.tcl scripts/macro_clock_attach.tcl) $(PART_SDC)
 
 $(PART_STAMPS)/cts.sha: FORCE
 	$(call content_stamp,$(PART_CTS_INPUTS),,rm -f $(PART_RESULTS)/4_1_cts.odb;)

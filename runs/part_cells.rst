@@ -201,3 +201,125 @@ needs the top rebuilt on this partition's views, and neither the views nor the t
 partition's hold at sign-off is 1.3 ps under that of 1.0. The recorded figures in runs/signoff.csv were not
 renewed. The wire length now lies 1.97% under the recorded one and the cell area 1.15% under, so the record
 check holds them only just.
+
+Enqueue clock and the ECO's hold margin
+---------------------------------------
+
+The layout above still gave each enqueue data input two hold buffers after the tree, and the ECO padded 363
+paths for three that missed its margin. Both were taken up in the next rebuild.
+
+Cause
+~~~~~
+
+The clock gate of the first enqueue stage (``u_enq_north.u_gate.u_icg``) hangs on the tree buffer that also
+drives the two main branches of the register tree, and the tree builder balanced its own branch (the gate and
+three buffer levels) with them. Its 512 data registers were therefore clocked up to 6 ps after the mean, while
+the enqueue inputs count their 0 ps minimum from the mean arrival. On the previous layout at the fast corner,
+``enq_in_data[508]`` launches at 96.0 ps, with the reference register's clock, and reaches 109.4 ps behind its
+port buffer, and its register needs it at 127.9 ps (clock at 113.5 ps, 8 ps of uncertainty, 6.5 ps of hold time), so every
+bit needed about 20 ps of buffers.
+
+The ECO repaired hold to a margin of 3 ps, and at any repair margin of zero or more the repair also pads ends
+that already meet it. The ECO was run again in a scratch folder on the previous routed database, with the
+clock's hold uncertainty raised by the 3 ps. At a repair margin of 0 it again put in 363 buffers and went on to +4.9 ps
+against the raised uncertainty. At the flow's -0.5 ps it put in 2, and the flow's fast hold went from -0.8 to
++4.3 ps.
+
+Fix
+~~~
+
+- Once the tree is built, the first enqueue stage's clock gate is moved one level up, onto the net that drives
+  its old tree buffer (flow/efd_part/enqueue_clock.tcl, sourced in the tree's hook before the constraints are
+  read again and timing is repaired). The gate is found by its cell type within ``u_enq_north``, and no
+  position is used. The second stage stays where it was, since its outputs carry the 500 ps budget.
+- The ECO raises each clock's hold uncertainty by ``ECO_HOLD_MARGIN`` for its repair alone, repairs at
+  ``HOLD_SLACK_MARGIN``, and sets the uncertainty back before it writes 5_route.odb and 5_route.sdc. The value
+  is read back from the session's own constraints. The rebuilt 5_route.sdc and 6_final.sdc hold the 8 ps of
+  sdc/efd_part.sdc, and the timing views are written from sdc/efd_part.sdc itself.
+
+The partition was rebuilt with ``make efd_part-final NUM_CORES=8``. The tree's hook logged
+``enqueue_clock: u_enq_north.u_gate.u_icg moved from clknet_leaf_0_clk to clknet_0_clk``, and the hold repair
+after the tree put in 1,114 buffers in place of 1,588. The repair after global route found one end at -0.8 ps
+and put in 62. The ECO then had nothing to repair, so its new repair ran only in the scratch trial above::
+
+    eco: before, slow setup 17.4 hold 22.5, fast setup 168.8 hold 6.0
+    eco: nothing to repair
+
+The enqueue registers are now the earliest of the partition, up to 20.7 ps before the mean at the slow
+corner and 15.2 ps at the fast one. The net that the gate joined now also runs to the north edge, which slows
+the whole tree slightly, so the mean clock arrival rose by 2 ps at the fast corner. The flow's timer, on the extracted wires of both layouts, gives these enqueue
+paths:
+
+==========================================  ==========  ==========
+Enqueue path, flow's timer                  Before      After
+==========================================  ==========  ==========
+Inputs to the first stage, setup, SS        +183.9 ps   +160.9 ps
+First stage to second, setup, SS            +447.3 ps   +482.8 ps
+Second stage to outputs, setup, SS          +115.8 ps   +113.9 ps
+Inputs to the first stage, hold, FF         +10.6 ps    +9.0 ps
+First stage to second, hold, FF             +39.4 ps    +20.2 ps
+==========================================  ==========  ==========
+
+Sign-off
+~~~~~~~~
+
+``signoff run signoff/efd_part.toml -j 4 --only slack,electrical,clocks,placement,routing,size`` (folder
+build/signoff/pf2.slack) passed::
+
+    PASS  placement    4 of 4 items passed, 33 s
+    PASS  size         2 of 2 items passed, 52 s
+    PASS  routing      6 of 6 items passed, 511 s
+    PASS  electrical   25 of 25 items passed, 635 s
+    PASS  slack        72 of 72 items passed, 636 s
+    PASS  clocks       20 of 20 items passed, 2137 s
+
+    port_skew/func/SS/clk 0.020709 ns (at most 0.04165), u_enq_north.out_data[84]$_DFF_P_/CLK at 0.1465,
+    mean 0.1672; 0 of 1494 port registers over
+
+The bar on port registers is 5% of the period (41.65 ps) at every corner, so the enqueue registers use half
+of it.
+
+==============  ===============  ===============  ==============  ==============  ==============  ==============
+Mode            Setup, SS        Setup, TT        Setup, FF       Hold, SS        Hold, TT        Hold, FF
+==============  ===============  ===============  ==============  ==============  ==============  ==============
+func            +22.7 ps         +138.1 ps        +177.9 ps       +22.2 ps        +12.0 ps        +4.9 ps
+mbist           +22.7 ps         +138.1 ps        +177.9 ps       +22.2 ps        +12.0 ps        +4.9 ps
+shift           +260.1 ps        +334.6 ps        +379.0 ps       +22.2 ps        +12.0 ps        +4.9 ps
+capture         +22.7 ps         +138.1 ps        +177.9 ps       +22.2 ps        +12.0 ps        +4.9 ps
+==============  ===============  ===============  ==============  ==============  ==============  ==============
+
+The worst hold path at the fast corner runs from ``upd_hash[2]`` to ``in_hash[2]``, and the enqueue inputs
+follow at +5.4 ps. The worst setup path is the one in bank 3 named above.
+
+=================================  ==================  ==================
+Routed partition                   Before              After
+=================================  ==================  ==================
+Placed cells                       30,786              29,725
+Cell area                          4,369.4 um2         4,283.9 um2
+Utilization                        52.69%              51.95%
+Hold buffers, tree / route / ECO   1,588 / 0 / 363     1,114 / 62 / 0
+Enqueue data inputs, same          1,024 / 0 / 246     512 / 4 / 0
+Enqueue bits with 1 / 2 / 3        0 / 266 / 246       508 / 4 / 0
+Wire length                        213,641 um          212,239 um
+Register clock, mean, slow / fast  167.2 / 103.5 ps    167.9 / 105.9 ps
+Register clock spread, slow        9.3 ps              28.8 ps
+Port registers from the mean       6.0 ps              20.7 ps
+Flow's slow setup, fast hold       +12.9 ps, +7.9 ps   +17.4 ps, +5.9 ps
+Sign-off setup, worst mode         +19.7 ps            +22.7 ps
+Sign-off hold, worst mode          +7.7 ps             +4.9 ps
+=================================  ==================  ==================
+
+The enqueue rows count the hold buffers between each ``enq_in_data`` pin and its register. The register clock
+rows are those of the flow's clock report (``make efd_part-clock-report``).
+
+Not run
+~~~~~~~
+
+The whole sign-off was not run, nor its equivalence, LVS, structure, power, IR, DRC, grid, gate simulation,
+crossings, constraint, record and mutant checks on this layout. The project's own checks were not run. The
+ECO's new repair did not run in the project's flow, because the rebuilt layout met its margin before it. Flat
+timing was not run, and neither the partition's views nor the top were rebuilt, although the partition's mean
+clock arrival at the fast corner moved by 2 ps. Hold inside a block has read 4 to 6 ps worse in flat timing
+than alone, which is about the block's whole hold slack now, so flat timing must be run on this layout. The
+recorded figures in runs/signoff.csv were not renewed: the cell area now lies 3.1% and the wire length 2.6%
+under the recorded ones, so the record check is expected to fail until they are.

@@ -58,8 +58,9 @@ export EFD_PART_SDC ?= $(abspath $(EFD_PART_FLOW)/../../sdc/efd_part.sdc)
 export SETUP_SLACK_MARGIN = 0
 
 # Before routing, hold is repaired only where it misses: a margin just under zero also stops the repair from
-# padding paths that already pass. The ECO on extracted wires then adds a small margin, since the flow's final
-# hold has come within 1 ps of sign-off's, which already holds 8 ps of uncertainty.
+# padding paths that already pass. The ECO on extracted wires then adds a small margin to the clock's hold
+# uncertainty, since the flow's final hold has come within 1 ps of sign-off's, which already holds 8 ps of
+# uncertainty.
 export HOLD_SLACK_MARGIN = -0.5
 export ECO_HOLD_MARGIN = 3
 

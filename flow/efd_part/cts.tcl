@@ -1,4 +1,5 @@
 source $::env(EFD_SCRIPTS)/macro_clock_attach.tcl
+source $::env(EFD_PART_FLOW)/enqueue_clock.tcl
 source $::env(EFD_PART_FLOW)/constraints.tcl
 
 estimate_parasitics -placement

@@ -67,6 +67,24 @@ proc slack_summary {} {
   return [join $summary ", "]
 }
 
+# hold uncertainty of each clock as the constraints set it, read back from the written constraints
+proc clock_hold_uncertainty {} {
+  set path $::env(OBJECTS_DIR)/5_4_eco_constraints.sdc
+  write_sdc $path
+  set values {}
+  set file [open $path]
+  foreach line [split [read $file] "\n"] {
+    if {[regexp {^set_clock_uncertainty -hold (\S+) (\S+)$} $line match value clock]} {
+      dict set values $clock $value
+    }
+  }
+  close $file
+  if {[dict size $values] == 0} {
+    error "eco: no clock has a hold uncertainty in $path"
+  }
+  return $values
+}
+
 extract_routed 5_4_eco_before
 set setup_slack [worst_slack -max]
 set hold_slack [worst_slack -min]
@@ -82,7 +100,18 @@ if {$setup_slack < 0 || $hold_slack < $::env(ECO_HOLD_MARGIN)} {
 
   remove_fillers
   global_route -start_incremental
-  repair_timing -setup_margin 0 -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
+
+  # The margin goes onto the clocks' hold uncertainty for this repair alone, and the repair aims just under
+  # zero as it does before routing, because a repair margin of zero or more also pads the ends that already
+  # meet it. The uncertainty is set back before the constraints are written.
+  set hold_uncertainty [clock_hold_uncertainty]
+  dict for {clock value} $hold_uncertainty {
+    set_clock_uncertainty -hold [expr {$value + $::env(ECO_HOLD_MARGIN)}] [get_clocks $clock]
+  }
+  repair_timing -setup_margin 0 -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+  dict for {clock value} $hold_uncertainty {
+    set_clock_uncertainty -hold $value [get_clocks $clock]
+  }
   detailed_placement
 
   set touched {}
