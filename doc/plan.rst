@@ -540,10 +540,18 @@ wide with a spine of 100.9 um between them and two high with a channel of 11.34 
 After freeze, a change to the RTL needs a reason from a report, a review or a failing test, given in its commit
 message and in a record in runs/.
 
-One change has been made since freeze. The crossings report of the top's first sign-off showed the core reset
+Two changes have been made since freeze. The crossings report of the top's first sign-off showed the core reset
 reaching about 1,070 registers directly from ``rst_n``: synthesis had mapped the reset synchronizer's test bypass
 to a cell with a redundant term that the check reads pin by pin. The bypass is now written as an AO22 and an
 inverter from the kit and kept through synthesis, with the same function (runs, "Top closure").
+
+The kit's flip-flops have only an inverted output, and synthesis keeps each register at the polarity that the
+RTL gives it, so a register that feeds only the next register or a port cost an inverter for each bit. The
+register polarity of these pipelines was therefore changed after freeze, with alternate stages storing the
+complement: the enqueue stages, the bank pipeline's stages 1 to 5, the partition's placed lengths and last
+epoch, the result outputs, the top's update registers, the flow-index, tag and epoch delay lines, the steering
+outputs and the third write of each flow-state pipeline. Every port behaves as before, and synthesis has 2,005
+fewer cells in each partition and 2,011 fewer at the top (runs, "Register polarity").
 
 Targets
 =======

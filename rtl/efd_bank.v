@@ -247,14 +247,23 @@ module efd_bank (
   wire        read_enable = issue || free_scrub;
   wire [6:0]  read_row = issue ? entry_row[head] : scrub_row;
 
+  // Stages 1, 3 and 5 store the complement, because the kit's flops have only an inverted output: each
+  // stage then loads the one before it without an inverter. Their valid bits keep their own polarity.
   reg         s1_valid;
-  reg         s1_scrub;
-  reg  [6:0]  s1_row;
-  reg  [7:0]  s1_epoch;
-  reg  [2:0]  s1_count;
-  reg  [15:0] s1_bytes;
-  reg  [2:0]  s1_stamp;
-  reg  [15:0] s1_lanes;
+  reg         s1_scrub_n;
+  reg  [6:0]  s1_row_n;
+  reg  [7:0]  s1_epoch_n;
+  reg  [2:0]  s1_count_n;
+  reg  [15:0] s1_bytes_n;
+  reg  [2:0]  s1_stamp_n;
+  reg  [15:0] s1_lanes_n;
+  wire        s1_scrub = !s1_scrub_n;
+  wire [6:0]  s1_row = ~s1_row_n;
+  wire [7:0]  s1_epoch = ~s1_epoch_n;
+  wire [2:0]  s1_count = ~s1_count_n;
+  wire [15:0] s1_bytes = ~s1_bytes_n;
+  wire [2:0]  s1_stamp = ~s1_stamp_n;
+  wire [15:0] s1_lanes = ~s1_lanes_n;
 
   always @(posedge clk) begin
     if (!rst_n) begin
@@ -265,21 +274,21 @@ module efd_bank (
   end
 
   always @(posedge clk) begin
-    s1_row <= read_row;
+    s1_row_n <= ~read_row;
     if (issue) begin
-      s1_scrub <= entry_scrub[head];
-      s1_epoch <= entry_scrub[head] ? epoch : entry_epoch[head];
-      s1_count <= entry_count[head];
-      s1_bytes <= bytes_total[head];
-      s1_stamp <= entry_stamp[head];
-      s1_lanes <= entry_lanes[head];
+      s1_scrub_n <= !entry_scrub[head];
+      s1_epoch_n <= ~(entry_scrub[head] ? epoch : entry_epoch[head]);
+      s1_count_n <= ~entry_count[head];
+      s1_bytes_n <= ~bytes_total[head];
+      s1_stamp_n <= ~entry_stamp[head];
+      s1_lanes_n <= ~entry_lanes[head];
     end else begin
-      s1_scrub <= 1'b1;
-      s1_epoch <= epoch;
-      s1_count <= 3'd0;
-      s1_bytes <= 16'd0;
-      s1_stamp <= stamp;
-      s1_lanes <= 16'd0;
+      s1_scrub_n <= 1'b0;
+      s1_epoch_n <= ~epoch;
+      s1_count_n <= 3'b111;
+      s1_bytes_n <= 16'hFFFF;
+      s1_stamp_n <= ~stamp;
+      s1_lanes_n <= 16'hFFFF;
     end
   end
 
@@ -300,18 +309,24 @@ module efd_bank (
 
   reg         s3_valid;
   reg         s3_dirty;
-  reg  [6:0]  s3_row;
-  reg  [7:0]  s3_epoch;
-  reg  [55:0] s3_value;
-  reg  [2:0]  s3_stamp;
-  reg  [15:0] s3_lanes;
+  reg  [6:0]  s3_row_n;
+  reg  [7:0]  s3_epoch_n;
+  reg  [55:0] s3_value_n;
+  reg  [2:0]  s3_stamp_n;
+  reg  [15:0] s3_lanes_n;
+  wire [6:0]  s3_row = ~s3_row_n;
+  wire [7:0]  s3_epoch = ~s3_epoch_n;
+  wire [55:0] s3_value = ~s3_value_n;
+  wire [2:0]  s3_stamp = ~s3_stamp_n;
+  wire [15:0] s3_lanes = ~s3_lanes_n;
 
   reg         s4_valid;
   reg  [6:0]  s4_row;
   reg  [7:0]  s4_epoch;
   reg  [55:0] s4_value;
 
-  reg  [55:0] s5_value;
+  reg  [55:0] s5_value_n;
+  wire [55:0] s5_value = ~s5_value_n;
 
   wire hit_write = s2_valid && s2_row == s1_row;
   wire hit_last = s3_valid && s3_row == s1_row;
@@ -361,16 +376,16 @@ module efd_bank (
 
   always @(posedge clk) begin
     s3_dirty <= !s2_scrub || !fresh;
-    s3_row <= s2_row;
-    s3_epoch <= s2_epoch;
-    s3_value[55:32] <= packet_sum[24] ? 24'hFFFFFF : packet_sum[23:0];
-    s3_value[31:0] <= byte_sum[32] ? 32'hFFFFFFFF : byte_sum[31:0];
-    s3_stamp <= s2_stamp;
-    s3_lanes <= s2_lanes;
+    s3_row_n <= ~s2_row;
+    s3_epoch_n <= ~s2_epoch;
+    s3_value_n[55:32] <= ~(packet_sum[24] ? 24'hFFFFFF : packet_sum[23:0]);
+    s3_value_n[31:0] <= ~(byte_sum[32] ? 32'hFFFFFFFF : byte_sum[31:0]);
+    s3_stamp_n <= ~s2_stamp;
+    s3_lanes_n <= ~s2_lanes;
     s4_row <= s3_row;
     s4_epoch <= s3_epoch;
     s4_value <= s3_value;
-    s5_value <= s4_value;
+    s5_value_n <= ~s4_value;
   end
 
   // write stage, with the zero sweep

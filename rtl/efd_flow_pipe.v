@@ -46,7 +46,10 @@ module efd_flow_pipe (
   reg [63:0] write1_data;
   reg write2_valid;
   reg [63:0] write2_data;
-  reg [63:0] write3_data;
+  reg [63:0] write3_data_n;
+
+  // the third write stores the complement, so that it loads the second without an inverter
+  wire [63:0] write3_data = ~write3_data_n;
 
   // rows still in flight when the read address is sampled
   wire hit1 = stage_valid && stage_row == issue_row;
@@ -199,7 +202,7 @@ module efd_flow_pipe (
   end
 
   always @(posedge write3_clk) begin
-    write3_data <= write2_data;
+    write3_data_n <= ~write2_data;
   end
 
   assign write_enable = write1_valid;

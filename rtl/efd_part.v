@@ -36,8 +36,8 @@ module efd_part #(
   reg  [63:0] in_hash;
   reg  [55:0] in_length;
   reg  [7:0]  in_epoch;
-  reg  [7:0]  last_epoch;
-  reg  [55:0] placed_length;
+  reg  [7:0]  last_epoch_n;
+  reg  [55:0] placed_length_n;
   reg  [2:0]  stamp;
 
   always @(posedge clk) begin
@@ -54,11 +54,13 @@ module efd_part #(
     in_hash <= upd_hash;
     in_length <= upd_len;
     in_epoch <= upd_epoch;
-    last_epoch <= in_epoch;
-    placed_length <= in_length;
+    last_epoch_n <= ~in_epoch;
+    placed_length_n <= ~in_length;
   end
 
-  wire epoch_changed = in_epoch != last_epoch;
+  wire [7:0]  last_epoch = ~last_epoch_n;
+  wire [55:0] placed_length = ~placed_length_n;
+  wire        epoch_changed = in_epoch != last_epoch;
 
   // thresholds are registered here because the compare that reads them ends the bank pipeline
   reg [23:0] packet_threshold;
@@ -228,9 +230,13 @@ module efd_part #(
   end
 
   // enqueue bus, north row then south row
+  // The south row stores the complement, so that both rows take their data straight from a flop's inverted
+  // output and the bus passes the partition without an inverter.
   wire         test_enable = scan_en || test_mode;
   wire         enq_middle_valid;
   wire [511:0] enq_middle_data;
+  wire [511:0] enq_middle_data_n = ~enq_middle_data;
+  wire [511:0] enq_out_data_n;
 
   efd_enq_stage u_enq_north (
     .clk         (clk),
@@ -245,10 +251,12 @@ module efd_part #(
     .clk         (clk),
     .test_enable (test_enable),
     .in_valid    (enq_middle_valid),
-    .in_data     (enq_middle_data),
+    .in_data     (enq_middle_data_n),
     .out_valid   (enq_out_valid),
-    .out_data    (enq_out_data)
+    .out_data    (enq_out_data_n)
   );
+
+  assign enq_out_data = ~enq_out_data_n;
 
   // chains are stitched after placement
   assign scan_out = 4'd0;

@@ -8,9 +8,9 @@ module efd_release #(
   input                       arrival_drop,
   input  [8*NUM_BANKS-1:0]    bank_slot,
   input  [2*NUM_BANKS-1:0]    bank_over,
-  output reg                  res_valid,
-  output reg                  res_drop,
-  output reg [1:0]            res_over
+  output                      res_valid,
+  output                      res_drop,
+  output     [1:0]            res_over
 );
 
   integer bank;
@@ -58,17 +58,26 @@ module efd_release #(
   wire release_valid = slot_valid[stamp];
   wire release_drop = slot_drop[stamp];
 
+  // result outputs, stored complemented because the kit's flops have only an inverted output
+  reg       res_valid_n;
+  reg       res_drop_n;
+  reg [1:0] res_over_n;
+
   always @(posedge clk) begin
     if (!rst_n) begin
-      res_valid <= 1'b0;
-      res_drop <= 1'b0;
-      res_over <= 2'b00;
+      res_valid_n <= 1'b1;
+      res_drop_n <= 1'b1;
+      res_over_n <= 2'b11;
     end else begin
-      res_valid <= release_valid;
-      res_drop <= release_valid && release_drop;
-      res_over[0] <= release_valid && !release_drop && slot_packet_over[stamp];
-      res_over[1] <= release_valid && !release_drop && slot_byte_over[stamp];
+      res_valid_n <= !release_valid;
+      res_drop_n <= !(release_valid && release_drop);
+      res_over_n[0] <= !(release_valid && !release_drop && slot_packet_over[stamp]);
+      res_over_n[1] <= !(release_valid && !release_drop && slot_byte_over[stamp]);
     end
   end
+
+  assign res_valid = !res_valid_n;
+  assign res_drop = !res_drop_n;
+  assign res_over = ~res_over_n;
 
 endmodule

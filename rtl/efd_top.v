@@ -7,8 +7,8 @@ module efd_top (
   output [3:0] desc_ready,
   input [511:0] desc_data,
 
-  output reg [3:0] steer_valid,
-  output reg [3:0] steer_bulk,
+  output [3:0] steer_valid,
+  output [3:0] steer_bulk,
   output [47:0] steer_flow,
   output [39:0] steer_tag,
 
@@ -204,7 +204,7 @@ module efd_top (
 
   // edge 0: descriptor input register
   reg [3:0] in_valid;
-  reg [7:0] in_epoch;
+  reg [7:0] in_epoch_n;
 
   always @(posedge clk) begin
     if (!core_reset_n) begin
@@ -212,8 +212,10 @@ module efd_top (
     end else begin
       in_valid <= desc_accept;
     end
-    in_epoch <= epoch[7:0];
+    in_epoch_n <= ~epoch[7:0];
   end
+
+  wire [7:0] in_epoch = ~in_epoch_n;
 
   // edge 1: hashes
   reg [3:0] hash_valid;
@@ -317,18 +319,20 @@ module efd_top (
   generate
     for (part = 0; part < 4; part = part + 1) begin : g_upd
       reg reset_n;
-      reg [3:0] upd_valid;
+      reg [3:0] upd_valid_n;
       wire [63:0] upd_hash;
       wire [55:0] upd_len;
-      reg [7:0] upd_epoch;
+      reg [7:0] upd_epoch_n;
 
+      // The update registers store the complement, because the kit's flops have only an inverted output:
+      // they then load the hash stage and drive the partition pins without an inverter.
       always @(posedge clk) begin
         if (!core_reset_n) begin
-          upd_valid <= 4'd0;
+          upd_valid_n <= 4'hF;
         end else begin
-          upd_valid <= hash_valid;
+          upd_valid_n <= ~hash_valid;
         end
-        upd_epoch <= hash_epoch;
+        upd_epoch_n <= ~hash_epoch;
       end
 
       // a registered copy of the core reset beside each partition; its reset is synchronous inside
@@ -338,8 +342,8 @@ module efd_top (
 
       for (lane = 0; lane < 4; lane = lane + 1) begin : g_lane
         wire upd_clk;
-        reg [15:0] hash;
-        reg [13:0] length;
+        reg [15:0] hash_n;
+        reg [13:0] length_n;
 
         efd_clock_gate u_gate_upd (
           .clk(clk),
@@ -349,19 +353,19 @@ module efd_top (
         );
 
         always @(posedge upd_clk) begin
-          hash <= stage_hash[64*part + 16*lane +: 16];
-          length <= hash_length[14*lane +: 14];
+          hash_n <= ~stage_hash[64*part + 16*lane +: 16];
+          length_n <= ~hash_length[14*lane +: 14];
         end
 
-        assign upd_hash[16*lane +: 16] = hash;
-        assign upd_len[14*lane +: 14] = length;
+        assign upd_hash[16*lane +: 16] = ~hash_n;
+        assign upd_len[14*lane +: 14] = ~length_n;
       end
 
       assign part_reset_n[part] = reset_n;
-      assign part_upd_valid[4*part +: 4] = upd_valid;
+      assign part_upd_valid[4*part +: 4] = ~upd_valid_n;
       assign part_upd_hash[64*part +: 64] = upd_hash;
       assign part_upd_len[56*part +: 56] = upd_len;
-      assign part_upd_epoch[8*part +: 8] = upd_epoch;
+      assign part_upd_epoch[8*part +: 8] = ~upd_epoch_n;
     end
   endgenerate
 
@@ -480,11 +484,17 @@ module efd_top (
 
 
   // edges 2 to 13: flow index, sequence tag and epoch towards the flow-state table
+  // Alternate edges store the complement, so that each loads the one before it straight from a flop's
+  // inverted output. Entry k of the arrays ending in _n holds edge 2k, and entry k of the others edge 2k + 1.
   reg [3:0] line_valid [2:13];
-  reg [39:0] line_flow [2:13];
-  reg [39:0] line_tag [2:13];
-  reg [1:0] line_epoch [2:10];
+  reg [39:0] line_flow_n [1:6];
+  reg [39:0] line_flow [1:6];
+  reg [39:0] line_tag_n [1:6];
+  reg [39:0] line_tag [1:6];
+  reg [1:0] line_epoch_n [1:5];
+  reg [1:0] line_epoch [1:4];
   integer stage;
+  integer pair;
 
   always @(posedge clk) begin
     if (!core_reset_n) begin
@@ -497,15 +507,22 @@ module efd_top (
         line_valid[stage] <= line_valid[stage-1];
       end
     end
-    line_flow[2] <= flow_hash;
-    line_tag[2] <= hash_tag;
-    line_epoch[2] <= hash_epoch[1:0];
-    for (stage = 3; stage <= 13; stage = stage + 1) begin
-      line_flow[stage] <= line_flow[stage-1];
-      line_tag[stage] <= line_tag[stage-1];
+    line_flow_n[1] <= ~flow_hash;
+    line_tag_n[1] <= ~hash_tag;
+    line_epoch_n[1] <= ~hash_epoch[1:0];
+    for (pair = 1; pair <= 6; pair = pair + 1) begin
+      line_flow[pair] <= ~line_flow_n[pair];
+      line_tag[pair] <= ~line_tag_n[pair];
     end
-    for (stage = 3; stage <= 10; stage = stage + 1) begin
-      line_epoch[stage] <= line_epoch[stage-1];
+    for (pair = 2; pair <= 6; pair = pair + 1) begin
+      line_flow_n[pair] <= ~line_flow[pair-1];
+      line_tag_n[pair] <= ~line_tag[pair-1];
+    end
+    for (pair = 1; pair <= 4; pair = pair + 1) begin
+      line_epoch[pair] <= ~line_epoch_n[pair];
+    end
+    for (pair = 2; pair <= 5; pair = pair + 1) begin
+      line_epoch_n[pair] <= ~line_epoch[pair-1];
     end
   end
 
@@ -537,8 +554,8 @@ module efd_top (
     .clk(clk),
     .rst_n(core_reset_n),
     .lookup_valid(line_valid[10]),
-    .lookup_hash(line_flow[10]),
-    .lookup_epoch(line_epoch[10]),
+    .lookup_hash(~line_flow_n[5]),
+    .lookup_epoch(~line_epoch_n[5]),
     .heavy(heavy),
     .decision_bulk(decision_bulk),
     .deq_valid(deq_valid),
@@ -593,28 +610,33 @@ module efd_top (
 
   assign bist_status = {bist_cycles, bist_done, table_bist_fail, part_bist_fail};
 
-  // edge 14: steering outputs
-  reg [39:0] steer_hash;
-  reg [39:0] steer_tag_q;
+  // edge 14: steering outputs, stored complemented so that the flops drive the ports directly
+  reg [3:0] steer_valid_n;
+  reg [3:0] steer_bulk_n;
+  reg [39:0] steer_hash_n;
+  reg [39:0] steer_tag_n;
 
   always @(posedge clk) begin
     if (!core_reset_n) begin
-      steer_valid <= 4'd0;
+      steer_valid_n <= 4'hF;
     end else begin
-      steer_valid <= line_valid[13];
+      steer_valid_n <= ~line_valid[13];
     end
-    steer_bulk <= decision_bulk;
-    steer_hash <= line_flow[13];
-    steer_tag_q <= line_tag[13];
+    steer_bulk_n <= ~decision_bulk;
+    steer_hash_n <= ~line_flow[6];
+    steer_tag_n <= ~line_tag[6];
   end
+
+  assign steer_valid = ~steer_valid_n;
+  assign steer_bulk = ~steer_bulk_n;
 
   generate
     for (lane = 0; lane < 4; lane = lane + 1) begin : g_steer
       localparam [1:0] LANE = lane;
-      assign steer_flow[12*lane +: 12] = {LANE, steer_hash[10*lane +: 10]};
+      assign steer_flow[12*lane +: 12] = {LANE, ~steer_hash_n[10*lane +: 10]};
     end
   endgenerate
 
-  assign steer_tag = steer_tag_q;
+  assign steer_tag = ~steer_tag_n;
 
 endmodule
