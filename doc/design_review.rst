@@ -100,6 +100,84 @@ SR6   A core reset clears the enqueue valid flops   The enqueue valid flops have
       to the detector.
 ====  ============================================  ====================================  ==========================
 
+Review of the smaller outlines
+==============================
+
+A review of the smaller partition outline and the top's floorplan around it, given only the requirements and the
+changed plan, raised seven cases. Three of them (O1, O6 and O7) were shown from the flow's scripts and the kit
+not to be faults, and the plan now gives their basis. The plan was corrected for the other four. No setting of
+the flow was changed.
+
+====  ======================================  ========  ====================================  ==========================
+Case  Failing case                            Severity  Fix or reason for none                Covered by
+====  ======================================  ========  ====================================  ==========================
+O1    The flow-state macro row across the     high      None needed. The top cuts its rows    sign-off placement (taps),
+      spine is 16.87 + 8.36 + 16.85 + 8.36 +            0.54 um from every block              the top's floorplan script
+      8.36 + 16.85 + 8.36 + 16.87 um. With a            (MACRO_ROWS_HALO_X), so the gaps of
+      2 um halo on each side of a gap, a                16.848 to 16.868 um hold rows of 292
+      pair gap leaves 12.85 um of rows,                 sites (15.768 um), as in release
+      under the 14 um that taps need.                   1.0, and the floorplan script stops
+                                                        below 14 um. The plan states the
+                                                        halo and the row widths. The spine
+                                                        stays 100.872 um wide.
+O2    The enqueue line of the power           medium    A bit's load is derived from the      sign-off power and ir,
+      estimate, 18 fF a bit, is less than               floorplan as 29.0 fF of M7 and M5     scripts/ir_report.tcl at
+      the wire that the plan now gives a                wire, 3.2 fF of pins and the 10 fF    1.25 times peak
+      bit, the whole die height of 183.06 um            output load, 42.2 fF and 25.5 mW,
+      (26.2 fF at 0.143 fF/um). That gives              for an estimate of 157 mW. Release
+      15.8 mW in place of 11, and at least              1.0's power run gives 175.9 mW with
+      146.8 mW, 210 mA and 13.1 mA a bump.              the macros at 2 mW, and the currents
+                                                        are now taken from it (251 mA, 15.7
+                                                        mA a bump and 3.2 mA a partition pin
+                                                        at peak). A partition and the spine
+                                                        exceed the grid's 3 W/mm2 basis at
+                                                        1.25 times peak, so the margin is
+                                                        read from the IR checks, whose loads
+                                                        the plan now states.
+O3    A macro takes 2 mW over 280.9 um2, 7.1  medium    The plan gives the macro's path       sign-off ir,
+      W/mm2 and 8.9 W/mm2 at 1.25 times                 through 44 M4 rails of each net, six  scripts/ir_report.tcl at
+      peak, above the grid's 3 W/mm2 basis,             M5 pairs of its own grid in a         1.25 times peak
+      with about six M5 and six M6 pairs                partition (three at the top) and 36
+      over it.                                          joints to M6 for each rail, about
+                                                        0.1 mA each at 1.25 times peak.
+                                                        Sign-off's ir counts 2 mW for each
+                                                        macro at both levels, so the
+                                                        partition's 0.4% share is checked
+                                                        with the macros' current.
+O4    The plan has a partition's current      low       The plan states the pins (14 M6       sign-off ir,
+      enter its M6 pins at their centres,               pairs across the core, VSS below      scripts/ir_report.tcl at
+      and also divides it over 29 M7 strap              VDD), the M7 order (VSS west of       1.25 times peak
+      pairs. The strap nearest a centre line            VDD), that all 29 pairs join the
+      is a different rail in the two                    pins while the solver draws the
+      columns, and VDD and VSS alternating              current at the pins' centres, and
+      does not say how the bumps alternate.             each rail's straps at 0.04 and 0.69
+                                                        um from the lines, the least that
+                                                        any phase gives. The bumps form a
+                                                        chessboard, VDD where column plus
+                                                        row is even.
+O5    The north port strip of 7.02 um does    low       The die height comes from the         the top's floorplan script
+      not follow from the stated rule.                  configuration, which takes the        (strips and channel),
+      Strips of 6.48 um and rounding give               channel at 12 um, adds a spare row    sign-off goals (die area)
+      182.52 um, exactly 676 rows.                      and rounds up, from 182.91 to 183.06
+                                                        um. The plan derives the 7.02 um
+                                                        from it and notes the 0.54 um (225
+                                                        um2) that it leaves. No setting is
+                                                        changed.
+O6    The tap area of 1,812 x 0.029 um2 is    low       None needed. The tap cell is 0.108 x  scripts/check_floorplan.py
+      52.5 um2, not 52.8, and about three               0.27 um (0.02916 um2), so 1,812 take  (utilization), sign-off
+      taps in each of 136 rows are 408, not             52.8 um2 as planned. The 420 comes    placement
+      420.                                              from the laid-out partition, 426
+                                                        taps in 138 full rows (3.09 a row),
+                                                        which the plan now says.
+O7    The macro x positions differ from       low       None needed. Every start is on the    scripts/check_floorplan.py
+      their nominal places by amounts that              site grid (22.194 um for the first    (site grid and gaps),
+      are not whole sites.                              pair), and the moves from there are   sign-off macros
+                                                        whole sites (2, 1, 4, 1, 0 and 5).
+                                                        The plan gives the rule as the
+                                                        floorplan script applies it, with
+                                                        the starts and the moves.
+====  ======================================  ========  ====================================  ==========================
+
 Later findings
 ==============
 

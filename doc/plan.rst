@@ -315,6 +315,12 @@ Clock trees and partition budgets
 One ``clk`` tree is rooted at the die centre and reaches the four partition clock pins and the spine.
 ``axi_clk`` and ``tck`` have small trees of their own. Macro clock pins hang on the register tree.
 
+The tree's lengths follow from the floorplan. The root is at (208.332, 91.530) um. Each partition's clock pin is
+on its west edge, 38.604 um above its south edge, so the tree runs 50.4 um across the half spine and 44.3 um
+(upper row) or 46.4 um (lower row) along it, about 95 and 97 um from the root. The spine's corners are 50.4 +
+91.5 = 142 um from the root. Inside a partition the tree runs from the clock pin to the far corners of the core,
+up to 155.5 + 38.1 = 194 um.
+
 The partition's clock tree adds an insertion delay L_p between its clock pin and its flops, about 200 ps at the
 slow corner. The top's tree is balanced to the partitions' internal sinks and reaches each partition clock pin
 L_p earlier than the top's flops. Registers on both sides of the boundary are then clocked together. A
@@ -328,9 +334,10 @@ partition follows from what lies there. Controls and updates come from top regis
 and get 400 ps, which leaves 408 ps inside. The thresholds come from the register file further along the spine
 and get 500 ps (308 ps inside). Results feed the four-stage AND and the decision, the longest logic on the top's
 side, and get 550 ps (258 ps inside). Status outputs get 450 ps (358 ps inside). The enqueue ports take the
-top's budgets plus 120 ps for the M7 wire across a partition (up to 90 um) and the port buffer. In shift, the
-lockup latch at a chain's entry passes data from the falling edge, so ``scan_in`` arrives 5.5 ns into the 10 ns
-cycle.
+top's budgets plus 120 ps for the M7 wire across the nearer partition and the channel (78.84 + 11.88 = 90.7 um)
+and the port buffer. From the die edge the wire is 97.7 um long, about 1.2 kohm and 14 fF with the platform's M7
+values, which gives about 9 ps. In shift, the lockup latch at a chain's entry passes data from the falling edge,
+so ``scan_in`` arrives 5.5 ns into the 10 ns cycle.
 
 ======================================================  ======================================  ===========
 Partition ports                                         Outside the partition                   Budget
@@ -359,40 +366,83 @@ Floorplan
 Partition
 ---------
 
-The partition is a 2:1 rectangle with its long edges north and south, sized for 53% utilization (standard cells
-with scan and the macros, over the core). The counts and the logic area below are from trial synthesis at the
-slow corner, before scan insertion and layout. The logic cells came out at 0.098 um2 each, against the 0.075
-um2 assumed before synthesis. The larger cells fill the room that two fewer banks leave, so the outline stays at
-150 x 75 um.
+The partition is a 2:1 rectangle with its long edges north and south, sized for 53% utilization: standard cells,
+tap cells and macros over the core. The cell area is that of the partition laid out at commit a1ca747 on the
+earlier outline of 158.76 x 79.38 um, as sign-off's placement check reports it: 29,277 placed cells of 4,303.9
+um2, with 1,822 tap cells (53.1 um2) and 52.12% utilization. The clock gates of the idle register groups and
+their enable logic are allowed 20 um2. Tap cells follow the rows. There is one at each end of every row and of
+every row piece in the three macro channels. Inside the full rows outside the macro row, that layout's 1,822 taps
+leave 426 in 138 rows once the row ends are counted, or 3.09 a row, which gives 420 in the 136 full rows here.
 
-=================================================  ==========================
-Item                                               Area
-=================================================  ==========================
-Flops, 5,396 as scan flops at 0.365 um2            1,970 um2
-Other logic cells, 19,377                          1,890 um2
-SRAM hold buffers, 6 x 80 inputs x 2 at 0.075 um2  72 um2
-Growth in layout, 8% of the cells                  315 um2
-Macros, 6 x 8.36 x 33.6 um                         1,685 um2
-Core at 53%                                        5,932 / 0.53 = 11,192 um2
-Outline, 2:1                                       about 150 x 75 um
-=================================================  ==========================
+============================================================================  ==========
+Item                                                                          Area (um2)
+============================================================================  ==========
+Standard cells as laid out, 29,277                                            4,303.9
+Clock gates and their enables                                                 20.0
+Tap cells of 0.108 x 0.27 um, 2 x (276 + 3 x 140) at row ends and 420 inside  52.8
+Macros, 6 x 8.36 x 33.6 um                                                    1,685.4
+Total                                                                         6,062.1
+Core at 53%                                                                   11,438
+============================================================================  ==========
 
-The flow sizes the outline from the synthesized netlist rather than from these estimates: 3,483 um2 of cells,
-393 um2 for the scan flops' extra area, 175 um2 of hold buffers (five for each macro input) and about 65 um2 of
-taps, all grown by 8%, give 4,447 um2, and with 1,685 um2 of macros the core is 6,132 / 0.53 = 11,570 um2. On
-the placement grid that is a die of 158.76 x 79.38 um with the core 2.16 um inside it, 52.9% planned. After
-placement the utilization is 50.4% (runs, "Partition placement").
+The die stays on the placement grid. Its height is a whole number n of 0.27 um rows, its width is twice its
+height, and the core lies 2.16 um inside it on every side (eight rows, or 40 sites), so the core is (0.54n - 4.32)
+x (0.27n - 4.32) um. The row counts next to the 53% point give:
+
+====  ===============  ===============  ==========  ===========
+Rows  Die (um)         Core (um)        Core (um2)  Utilization
+====  ===============  ===============  ==========  ===========
+291   157.14 x 78.57   152.82 x 74.25   11,346.9    53.42%
+292   157.68 x 78.84   153.36 x 74.52   11,428.4    53.04%
+293   158.22 x 79.11   153.90 x 74.79   11,510.2    52.67%
+====  ===============  ===============  ==========  ===========
+
+The die is 292 rows high: 157.68 x 78.84 um (12,431.5 um2), with the core from (2.16, 2.16) to (155.52, 76.68) um.
 
 The six macros (1R1W, pins on their west side on M4, obstructions on M1 to M4) form one row across the middle
-in three facing pairs, with each pair's bank logic between them. Rows narrower than 14 um beside a macro get no
-tap cells. A gap beside a macro is therefore 14 um or more, or closed. The macros take 33.6 um of the 75 um
-height, which leaves about 20 um above and below. Enqueue stage 1 (513 flops, about 190 um2, five rows) lies
-along the north edge and stage 2 along the south edge. The bus crosses the macro row on M5.
+in three facing pairs, with each pair's bank logic between them. The west macro of each pair is mirrored so that
+both face the channel. Rows narrower than 14 um beside a macro get no tap cells, so a gap beside a macro is
+14 um or more, or closed. The row starts 20 um from the west core edge, which leaves 18 um of rows outside the
+2 um halo for the update and result logic. The rest of the core width, 153.36 - 20 - 3 x 16.72 - 2 x 0.054 =
+83.09 um, gives three pair gaps of 27.648 um (whole sites).
+
+The floorplan script places the pairs from west to east, with every start on the site grid. The first pair starts
+on the first site 20 um or more from the west core edge (x = 22.194 um). The east macro of a pair starts on the
+first site at or after the pair's start plus 8.36 + 27.648 um, and the next pair on the first site at or after the
+end of that east macro as it stands there. From these starts the west macro moves east and the east macro west,
+one site at a time, until the 24 nm column of its pins lies between two M5 tracks. An east macro must also end at
+least one site before the next pair's start. The moves are whole sites, and the table gives them.
+
+This leaves rows of 23.50, 23.39 and 23.39 um in the three channels. The pairs stand 0.28 and 0.06 um apart, and
+the last macro ends 0.44 um from the east core edge, so those gaps are closed. The row is centred on the core and
+snapped to the 2.16 um grid of rows and M4 tracks, from y = 21.60 to 55.20 um, which leaves 19.44 um of rows
+below it and 21.48 um above.
+
+====  ===========  ==========  ========  ============
+Bank  Orientation  Start (um)  x (um)    Moved
+====  ===========  ==========  ========  ============
+0     MY           22.194      22.302    2 sites east
+1     R0           58.212      58.158    1 site west
+2     MY           66.582      66.798    4 sites east
+3     R0           102.600     102.546   1 site west
+4     MY           110.970     110.970   none
+5     R0           146.988     146.718   5 sites west
+====  ===========  ==========  ========  ============
+
+Enqueue stage 1 is fenced into the top 12 rows of the core (y = 73.44 to 76.68 um) and stage 2 into the bottom
+12 rows (2.16 to 5.40 um). Each band has 497 um2 of rows. A stage (514 cells, 187 um2) fills 38% of it, and the
+stage with the buffers and taps that stood in the north band of the layout above fills 50%. The bus crosses the
+macro row on M5.
 
 Update input and result output logic lies along the west edge. The west edge carries 258 pins, which at five M4
-tracks apiece (0.24 um) take 62 um of its 75 um. The north and south edges carry 513 pins each, which at four M5
-tracks apiece (0.19 um) take 99 um of 150 um. The partition routes on M1 to M6. Its grid has M1 and M2 rails, M5
-straps and M6 straps, and its supply pins are on M6.
+tracks apiece (0.24 um) take 61.9 um of the 70.8 um between its 4 um corner margins. The north and south edges
+carry 513 pins each, and bit k takes the same M5 track on both edges. Of the 3,118 M5 tracks between the corner
+margins, 2,127 are clear of the M5 straps, so each pin gets four of them (four need 2,052), and the bus spans
+144.4 um of the 149.7 um.
+
+The partition routes on M1 to M6. Its grid has M1 and M2 rails, M5 strap pairs on a 1.35 um pitch and M6 strap
+pairs on a 5.4 um pitch, both placed from the core's lower left corner, so the enqueue tracks keep their place
+between the M5 straps. The core's height holds 14 M6 pairs, and the supply pins are on M6.
 
 Top
 ---
@@ -401,34 +451,64 @@ The top is a 2 x 2 array of partitions with a vertical spine in the middle. The 
 about the y axis to bring all four west edges to the spine. The spine holds the top logic north to south in
 data-flow order: descriptor registers and hashes, the update registers at the centre where the four west edges
 meet, then the flow-state table with its eight macros, the decisions and the dequeue notices at the south edge.
-The channel between upper and lower partitions is plain and 12 um high, the specification's largest.
+The channel between upper and lower partitions is plain and no more than the specification's 12 um.
 
-By trial synthesis the spine holds 6,620 flops and about 31,550 other cells, most of them in the flow-state
-table. Their cells take 2,416 + 3,403 + 96 = 5,915 um2 (scan flops, other logic and hold buffers), 6,388 um2
-with 8% growth, and 2,247 um2 of macros, which needs 16,290 um2 at 53%. Over the array height of 2 x 75 + 12 =
-162 um the spine is 101 um wide. The flow-state macros fit in two rows of two facing pairs, 47 um wide and 67 um
-high, at the spine's south end.
+The spine is sized from release 1.0's routed top. Its 6,656.8 um2 of standard cells stood 6,280.2 um2 in the spine
+and the rest in the port strips beside the partitions. With the flow-state macros (2,247.2 um2) the spine, 100.872
+x 184.14 um, was 45.9% full, and it routed. The top's own logic now synthesizes to 4,925.3 um2 against 5,003.7 um2
+for that release, less the partitions' and macros' area (runs, "Register polarity"), which takes 78.4 um2 off the
+spine. The clock gates of the top's idle register groups (45 gates) and their enables are allowed 15 um2. The
+spine therefore holds about 6,217 um2 of cells. A spine of 100.872 um over the die height of 183.06 um gives
+(6,217 + 2,247) / 18,466 = 45.8%. The next narrower spine that the partitions' pin tracks allow, 100.440 um, would
+give 46.0%, above release 1.0's, so the spine is 100.872 um wide.
+
+The partitions' north and south pins must lie on M5 tracks (0.048 um) with each partition on a site (0.054 um),
+which happens every 0.432 um, so each column stands 0.216 um in from its side edge. The rows stand on the 2.16
+um grid of rows and M4 tracks. The lower row starts at 6.48 um, above the south port strip, and the upper row at
+97.20 um, the last grid place within 12 um of the lower row's top at 85.32 um. The die height is set in the
+flow's configuration before the partitions are placed, from twice the partition's height and the 6.48 um strip,
+the channel at its limit of 12 um and one spare row of 0.27 um. That is 182.91 um, which is rounded up to 678 rows
+(183.06 um). The north strip takes the rest, 7.02 um, which is the 6.48 um strip plus the 0.12 um of channel
+that the grid leaves unused, the spare row and 0.15 um of rounding. A die of 676 rows (182.52 um) would also
+hold the array, but the configuration cannot see the 2.16 um grid, and the extra 0.54 um costs 225 um2.
+
+=====================================================  ==============================
+Die                                                    Size
+=====================================================  ==============================
+Width, 0.216 + 157.68 + 100.872 + 157.68 + 0.216 um    416.664 um
+Height, 6.48 + 78.84 + 11.88 + 78.84 + 7.02 um         183.060 um
+Area                                                   76,274.5 um2 (0.0763 mm2)
+=====================================================  ==============================
+
+The flow-state macros stand at the spine's south end in two rows of two facing pairs, each lane's pair facing
+its own logic, from y = 19.44 to 87.60 um. The four macros leave 67.432 um of the spine's width. The floorplan
+script sets the pair gaps to 16.848 um (whole sites) and the side gaps to the rest, 16.868 um, and then rounds
+each macro to the nearest site, apart from the third, which abuts the second. As placed, the gaps are 16.848,
+16.858, 16.868 and 16.858 um from west to east. The top cuts its rows 0.54 um from every block, partitions
+included (``MACRO_ROWS_HALO_X``), not 2 um as in the partition, so each gap holds rows of 292 sites (15.768 um),
+over the 14 um that taps need. The script stops with an error if a gap leaves less. Release 1.0 had the same
+spine width and the same rows beside these macros, and its top passed sign-off's placement check (runs, "Release
+1.0"). The update registers are fenced in a band across the spine centred on the channel, at y = 91.26 um.
 
 The north and south die edges each get a strip for port buffers. The spine's north edge carries the descriptor,
 AXI, TAP and clock ports, and its south edge the steering, notice and scan ports. The enqueue inputs enter on the
-north die edge above each column's partitions and the outputs leave on the south die edge. Each
-lower partition's enqueue input comes in on M7 over the partition above it, and each upper partition's output
-leaves on M7 over the partition below.
+north die edge above each column's partitions and the outputs leave on the south die edge. Each lower
+partition's enqueue input comes in on M7 over the partition above it, and each upper partition's output leaves
+on M7 over the partition below.
 
-====================================  ==========================================
-Die                                   From trial synthesis
-====================================  ==========================================
-Width, 150 + 101 + 150 um             401 um
-Height, 5 + 75 + 12 + 75 + 5 um       172 um
-Area                                  0.069 mm2
-====================================  ==========================================
-
-As laid out from the partition's outline, the die is 418.608 x 184.140 um (0.0771 mm2), with a spine of 100.9
-um and a channel of 11.34 um. The flow-state macros stand in two rows of four, each lane's pair facing its own
-logic.
-
-The top routes signals on M1 to M7 and uses M8 and M9 for power only. M7 straps over the partitions join their
-M6 supply pins.
+The top routes signals on M1 to M7 and uses M8 and M9 for power only. A partition's supply pins are its 14 M6
+strap pairs, each strap 0.288 um wide and 153.36 um long across the core, 0.096 um apart on a 5.4 um pitch, with
+VSS below VDD in each pair (the lowest pair spans y = 2.529 to 3.201 um in the partition). M7 strap pairs over the
+partitions (0.544 um wide, 0.192 um apart, on a 5.4 um pitch, VSS west of VDD) cross every pin, and each of the
+29 pairs over a partition is joined to the pins of its rails where it crosses them. Sign-off's solver, however,
+draws a partition's current into each M6 pin at the pin's centre, on the lines x = 79.056 and 337.608 um, so the
+current of a pin reaches it along the pin from the M7 straps of its rail nearest that line. The pairs are placed
+for that. The lines are 258.552 um apart, 0.648 um short of a whole number of pitches, so no single phase puts
+both lines in the same place in a pair. The VSS strap of each pair is centred at 2.764 um plus a whole number of
+pitches, which leaves the VDD strap 0.04 um east of the left line and the VSS strap 0.69 um west of it, and in the
+right column the VSS strap 0.04 um west of the line and the VDD strap 0.69 um east of it. Each rail thus has a
+strap 0.04 um from the line in one column and 0.69 um from it in the other. No phase brings the farther of these
+under 0.69 um.
 
 Power and IR drop
 =================
@@ -436,39 +516,100 @@ Power and IR drop
 The peak workload is four descriptors and two dequeue notices each cycle on random flows, with updates for all
 banks. Power is estimated at the typical corner (0.70 V).
 
-=============  ================================================================  ========
-Part           Basis                                                             Estimate
-=============  ================================================================  ========
-Macros         32 x 2 mW                                                         64 mW
-Clock          about 28,200 flops at 2.5 fF each (pin, tree wire and buffers)    41 mW
-Enqueue buses  2,052 bits, half toggling, about 18 fF a bit                      11 mW
-Other logic    about 109,100 cells at 0.24 uW                                    26 mW
-Total          peak workload                                                     142 mW
-=============  ================================================================  ========
+=============  ====================================================================  ========
+Part           Basis                                                                 Estimate
+=============  ====================================================================  ========
+Macros         32 x 2 mW                                                             64 mW
+Clock          about 28,200 flops at 2.5 fF each (pin, tree wire and buffers)        41 mW
+Enqueue buses  2,052 bits, half of them changing each cycle, 42.2 fF a bit           25.5 mW
+Other logic    about 109,100 cells at 0.24 uW                                        26 mW
+Total          peak workload                                                         157 mW
+=============  ====================================================================  ========
 
 The flop and cell counts are those of trial synthesis. The kit's macro view carries an internal power of its
-own, which must not be counted on top of the 2 mW. A partition takes about 27 mW (2.4 W/mm2 over its outline)
-and the spine about 33 mW. The grids are designed for 3 W/mm2. At 0.70 V the peak current is 203 mA, about 17 mA
-for each of the twelve supply bumps that a 50 um pitch gives over the die (24 bump sites).
+own, which must not be counted on top of the 2 mW.
+
+Each enqueue bit runs the whole die height of 183.06 um, from its port on the north edge to its port on the
+south edge. It crosses the other partition of its column, the channel and one port strip on M7, 97.2 um for an
+upper partition's output and 97.7 um for a lower partition's input, and its own partition and the other strip
+on M5. With the platform's wire values the load of a bit is:
+
+==============================================================================  ======
+Load of one enqueue bit                                                         fF
+==============================================================================  ======
+M7, 97.2 to 97.7 um at 0.147 fF/um                                              14.3
+M5, 85.3 to 85.9 um at 0.172 fF/um                                              14.7
+D pins of the two flops and inputs of four port buffers (two at each level)     3.2
+Output port load of the constraints                                             10.0
+Total                                                                           42.2
+==============================================================================  ======
+
+Each change of a bit is counted at C V^2, twice its switching energy, to cover the internal power of the buffers
+and flops that drive the bit, which gives 2,052 x 0.5 x 42.2 fF x 0.49 V^2 x 1.2 GHz = 25.5 mW. Release 1.0's
+power run puts 23.2 mW in the enqueue stages and the top's feedthrough buffers at the bench's workload, without
+their clock tree (runs, "Power at the workload").
+
+Counting each macro at 2 mW, the same run gives 175.9 mW for all levels at the bench's workload, which is
+31.6 mW for each partition (19.6 mW of cells and 12 mW of macros) and 49.5 mW at the top (33.5 and 16 mW). This
+is 12% above the estimate, mostly in the clock, because the estimate leaves out the internal power of the flops'
+clock pins. The currents below are taken from that run. At 0.70 V the peak current is 251 mA, and 314 mA at 1.25
+times peak.
+
+==============================================  ========  ============  =========  ==================
+Load                                            Power     Area          Density    At 1.25 times peak
+==============================================  ========  ============  =========  ==================
+A partition, over its outline                   31.6 mW   12,431.5 um2  2.5 W/mm2  3.2 W/mm2
+The top's own cells and macros, over the spine  49.5 mW   18,466 um2    2.7 W/mm2  3.3 W/mm2
+All levels, over the die                        175.9 mW  76,274.5 um2  2.3 W/mm2  2.9 W/mm2
+A macro, over its outline                       2.0 mW    280.9 um2     7.1 W/mm2  8.9 W/mm2
+==============================================  ========  ============  =========  ==================
+
+The grids were sized for an average of 3 W/mm2 over a level, which a partition and the spine exceed by up to
+12% at 1.25 times peak. The margin is therefore read from the IR checks below and not from the density.
+
+The bump map below has 16 bumps for each rail, so each carries about 15.7 mA at peak and 19.6 mA at 1.25 times peak.
+A partition draws 45.1 mA (56.4 mA at 1.25 times peak) through its 14 M6 pins of each rail, 3.2 mA a pin (4.0
+mA). The solver puts each pin's current at the pin's centre, where the nearest M7 strap of its rail stands 0.04
+or 0.69 um away. That current therefore comes almost entirely from the two straps of its rail on either side of
+the centre, mostly the nearer one, and not evenly from the 29 pairs that cross the pin.
+
+A macro's current enters through its supply pins, 44 M4 rails of each net across its whole width, 0.096 um wide
+on a 0.768 um pitch. In a partition, six M5 strap pairs of the macro's own grid (1.35 um pitch, the first 1.0 um
+from the macro's edge) cross the rails, with a via at each crossing of a rail of their net, and join the six M6
+pairs of the core's grid that pass over the macro. At the top, three M5 pairs (2.7 um pitch) join about twelve
+M6 pairs (2.7 um pitch). At 1.25 times peak a macro draws 3.6 mA, about 0.1 mA through each of the 36 joints
+between M5 and M6 of each rail.
 
 The specification limits static IR drop to 3% per rail at 1.25 times peak. Static drop scales with current, so
 at the peak workload itself the limit is 3 / 1.25 = 2.4%. The drops of the two levels add, and the limit is
 shared where the resistance lies.
 
-============================================  =======  =========  =======
-Share at peak                                 Percent  At 0.70 V  Current
-============================================  =======  =========  =======
-Partition, M6 pins to cells                   0.4%     2.8 mV     39 mA
-Top, bumps to partition pins and spine cells  2.0%     14.0 mV    203 mA
-============================================  =======  =========  =======
+=======================================================  =======  =========  =======
+Share at peak                                            Percent  At 0.70 V  Current
+=======================================================  =======  =========  =======
+Partition, M6 pins to cells and macros                   0.4%     2.8 mV     45 mA
+Top, bumps to partition pins, spine cells and macros     2.0%     14.0 mV    251 mA
+=======================================================  =======  =========  =======
 
 The top's grid is fed from bumps on a 50 um pitch, modelled as feed areas over each whole bump pad, with wide M8
-and M9 straps and multi-cut vias. The bump map has eight columns and four rows on the 50 um pitch, centred on the die,
-VDD and VSS alternating, which puts a column within 5 um of each partition's centre line; the M7 straps over the
-partitions stand in pairs beside those lines, where the partitions' M6 supply pins carry their current. The
-sign-off configuration counts each macro at 2 mW and reads a copy of the kit's macro view without its internal
-power (``scripts/macro_power_view.py``). IR drop is checked at the first placement of each level, and
-``scripts/ir_report.tcl`` reports it at 1.25 times peak.
+and M9 straps and multi-cut vias. The bump map has eight columns and four rows on the 50 um pitch, centred on the
+die, at x = 33.332 + 50i um and y = 16.53 + 50j um. The bump in column i and row j is VDD where i + j is even and
+VSS where it is odd, as on a chessboard. Columns 1 and 6, at 83.332 and 333.332 um, lie 4.28 um from the
+partitions' centre lines (79.056 and 337.608 um), and each partition has one VDD and one VSS bump of that column
+over it. Nine columns would fit the die, but they would leave those lines 20.7 um from the nearest column.
+
+Two checks judge the drop, and both count each macro at 2 mW:
+
+- Sign-off's ir check takes the power of the bench's workload run on the final netlist with extracted
+  parasitics, each macro at 2 mW from the ``[power]`` table of the limits (its view is read without its
+  internal power, ``scripts/macro_power_view.py``), and each partition at the top at its own run's power. It
+  holds the partition to 0.4% and the top to 2.0%, and the partition's share is therefore checked with the
+  macros' current.
+- ``scripts/ir_report.tcl`` takes the power from the timer with data inputs changing in half the cycles, the
+  macros at 2 mW and, at the top, each partition at the total of the partition's own report. It scales the
+  drop by 1.25 and holds the partition to 0.5%, the top to 2.5% and their sum to 3%.
+
+The top's flow also reports the drop after its first placement, with each partition at 31 mW, as a first look.
 
 Test
 ====

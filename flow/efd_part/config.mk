@@ -18,8 +18,8 @@ export GDS_ALLOW_EMPTY = fake.*
 override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7* DFFLQ*_ASAP7* DFFASRHQN*_ASAP7* DHL*_ASAP7* DLL*_ASAP7*
 
 # floorplan: 2:1 outline at 53% utilization, core on the M4 track and row grid
-export DIE_AREA = 0 0 158.76 79.38
-export CORE_AREA = 2.16 2.16 156.6 77.22
+export DIE_AREA = 0 0 157.68 78.84
+export CORE_AREA = 2.16 2.16 155.52 76.68
 export POST_FLOORPLAN_TCL = $(EFD_SCRIPTS)/scan_swap.tcl
 export IO_CONSTRAINTS = $(EFD_PART_FLOW)/pins.tcl
 export MACRO_PLACEMENT_TCL = $(EFD_PART_FLOW)/floorplan.tcl

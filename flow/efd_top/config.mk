@@ -23,7 +23,9 @@ override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP
 # The die follows the partition's outline: across, two partitions, the spine and an edge for the track search;
 # up, two partitions, the port strips at the die edges and the channel, plus a row for snapping. The channel is
 # at most PARTITION_CHANNEL, less what puts the upper row on the grid of rows and M4 tracks.
-export SPINE_WIDTH = 100.0
+# With the track search this spine width stands both columns 0.216 um in from the side edges and leaves a
+# spine of 100.872 um.
+export SPINE_WIDTH = 100.2
 export PORT_STRIP = 6.48
 export PARTITION_CHANNEL = 12.0
 PART_OUTLINE := $(shell awk '$$1 == "SIZE" {print $$2, $$4; exit}' $(PART_VIEWS)/efd_part.lef 2>/dev/null)
@@ -56,8 +58,8 @@ export PDN_M3_STRAPS = 0.09 0.072 2.7 0.3
 export PDN_MACRO_M5_STRAPS = 0.12 0.072 2.7 1.0
 export PDN_M6_STRAPS = 0.288 0.096 2.7 0.513
 # Each partition's supply current enters its M6 pins at their centres, so the M7 pairs stand on either side
-# of the partitions' centre lines, 0.15 and 0.59 um away in both columns.
-export PDN_M7_STRAPS = 0.544 0.192 5.4 3.628
+# of the partitions' centre lines, 0.04 and 0.69 um away in both columns.
+export PDN_M7_STRAPS = 0.544 0.192 5.4 2.764
 export PDN_M8_STRAPS = 2.0 1.0 6.0 1.0
 export PDN_M9_STRAPS = 2.0 1.0 6.0 1.0
 
