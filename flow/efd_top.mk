@@ -92,8 +92,8 @@ $(TOP_BUILD)/place_report.txt: $(TOP_RESULTS)/3_place.odb $(PROJECT_ROOT)/flow/e
 TOP_IR_VOLTS ?= 0.70
 TOP_BUMP_PITCH ?= 50
 TOP_BUMP_PAD ?= 16
-# Eight columns, centred on the die, put one within 4.3 um of each partition's centre line, where sign-off
-# draws the partition's current; the nine that would fit leave those lines 21 um from the nearest column.
+# Eight columns, centred on the die, put one within 5 um of each partition's centre line, where sign-off
+# draws the partition's current; the nine that would fit leave those lines 20 um from the nearest column.
 TOP_BUMP_COLUMNS ?= 8
 TOP_PARTITION_MW ?= 31
 
@@ -117,7 +117,8 @@ efd_top-image: $(TOP_BUILD)/placed.png
 
 # clock tree and the repair behind it
 TOP_CTS_INPUTS := $(addprefix $(PROJECT_ROOT)/flow/,efd_top/pre_cts.tcl efd_top/cts.tcl efd_top/constraints.tcl \
-  efd_top/clock_balance.tcl efd_top/cell_padding.tcl scripts/macro_clock_attach.tcl) $(TOP_SDC)
+  efd_top/clock_balance.tcl efd_top/descriptor_clock.tcl efd_top/cell_padding.tcl \
+  scripts/macro_clock_attach.tcl) $(TOP_SDC)
 
 $(TOP_STAMPS)/cts.sha: FORCE
 	$(call content_stamp,$(TOP_CTS_INPUTS),,rm -f $(TOP_RESULTS)/4_1_cts.odb;)

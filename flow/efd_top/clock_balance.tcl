@@ -108,6 +108,9 @@ proc balance {net_command loads_command error_command name} {
 # latencies are compared without derates at the slow corner, as the view's insertion delay is given
 unset_timing_derate
 
+# the descriptor capture registers move first, so that the partitions follow the registers' final mean
+source $::env(EFD_TOP_FLOW)/descriptor_clock.tcl
+
 # top registers of clk, without the partitions and memories
 estimate_parasitics -placement
 set ::register_pins {}

@@ -94,6 +94,11 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export CTS_BUF_LIST = BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L
 export EFD_TOP_SDC ?= $(abspath $(EFD_TOP_FLOW)/../../sdc/efd_top.sdc)
 
+# The descriptor capture registers are clocked this many ps before the other registers at the slow corner,
+# to save hold buffers on the descriptor inputs. Port registers must stay within 5% of the period (41.6 ps)
+# of the mean at every corner, and the slow corner, with the longest latencies, comes nearest that bar.
+export DESCRIPTOR_CLOCK_ADVANCE = 26
+
 # repair, at the slow corner for setup and at both for hold
 export SETUP_SLACK_MARGIN = 0
 

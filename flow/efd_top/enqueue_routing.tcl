@@ -43,9 +43,20 @@ if {[llength $crossing] == 0} {
   error "enqueue_routing: no enqueue net crosses a partition"
 }
 
+# beside the port, in the port strip, where nothing else pulls a buffer
+proc port_side {port} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set die_top [[$block getDieArea] yMax]
+  set box [[lindex [$port getBPins] 0] getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {[$box yMin] > $die_top / 2 ? $die_top - 2 * $dbu : $dbu}]
+  return [list $x $y]
+}
+
 # from each, the buffers on to its port and the nets between them
-set die_top [[$block getDieArea] yMax]
 set nets {}
+set inserted 0
 set kept 0
 set moved 0
 foreach net $crossing {
@@ -78,20 +89,35 @@ foreach net $crossing {
     set net $next
     lappend chain $net
   }
-  lappend nets {*}$chain
-  if {$port eq "NULL" || [llength $buffers] == 0} {
+  if {$port eq "NULL"} {
+    lappend nets {*}$chain
     continue
   }
 
+  # Before global placement the port gets its buffer here, of the cell that port buffering picks, and both of
+  # its nets are held, so that neither the flow's port buffering nor the repair inside timing-driven placement
+  # puts buffers on the wire over the partition.
+  if {[llength $buffers] == 0} {
+    lassign [port_side $port] x y
+    set buffer [insert_buffer -net [get_nets [$net getName]] -buffer_cell BUFx3_ASAP7_75t_SL \
+      -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] -buffer_name enq_port -net_name enq_port]
+    set inst [$block findInst [get_full_name $buffer]]
+    set chain [list [[$inst findITerm A] getNet] [[$inst findITerm Y] getNet]]
+    lappend nets {*}$chain
+    set_dont_touch [lmap held $chain {get_nets [$held getName]}]
+    incr inserted
+    continue
+  }
+  lappend nets {*}$chain
+
   # Once the port has its buffer, the wire over the partition is left unbuffered: its 100 um of M7 meet the
-  # slew limit, while the repairs would plant buffers in the nearest rows, far off the straight route.
+  # slew limit, while the repairs would plant buffers in the nearest rows, far off the straight route. The
+  # net at the port is free again for hold repair.
   set_dont_touch [get_nets [[lindex $chain 0] getName]]
+  unset_dont_touch [get_nets [[lindex $chain end] getName]]
   incr kept
 
-  # the buffers stand in the port strip beside their port, where nothing else pulls them
-  set box [[lindex [$port getBPins] 0] getBBox]
-  set x [expr {([$box xMin] + [$box xMax]) / 2}]
-  set y [expr {[$box yMin] > $die_top / 2 ? $die_top - 2 * $dbu : $dbu}]
+  lassign [port_side $port] x y
   foreach inst $buffers {
     $inst setLocation $x $y
     $inst setPlacementStatus PLACED
@@ -100,4 +126,4 @@ foreach net $crossing {
 }
 set nets [lsort -unique $nets]
 set_net_routing -layers M7 [lmap net $nets {get_nets [$net getName]}]
-puts "enqueue_routing: [llength $nets] nets kept to M7 over the partitions, $kept left unbuffered, $moved buffers beside their ports"
+puts "enqueue_routing: [llength $nets] nets kept to M7 over the partitions, $inserted port buffers put in, $kept left unbuffered, $moved buffers beside their ports"
