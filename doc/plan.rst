@@ -611,6 +611,51 @@ Two checks judge the drop, and both count each macro at 2 mW:
 
 The top's flow also reports the drop after its first placement, with each partition at 31 mW, as a first look.
 
+Clock gating
+------------
+
+Registers that keep their value in most cycles are clocked through an ``efd_clock_gate``. Each enable is high
+in every cycle in which a register behind the gate would change, so every register holds the value it would
+hold without the gate. The one exception is a free place of a bank's request queue, which keeps its old
+contents, because nothing reads a place that holds no entry. In test mode and in shift all gates are open.
+
+===================================  =========  ==================================  ======================================
+Gate                                 Level      Registers                           Enable
+===================================  =========  ==================================  ======================================
+``u_enq_north``, ``u_enq_south``     partition  Enqueue data of one stage           Valid word at the stage's input
+``g_place[s].u_gate_place``          partition  Queue place s of a bank (row,       Place s holds an entry, a forced scrub
+                                                counts, stamp, age, result lanes,   takes it, or its index among the free
+                                                scrub and stale flags)              places is below the number of arrivals
+``u_gate_epoch`` of a bank           partition  ``entry_epoch``, ``s1_epoch`` to    ``epoch_window``
+                                                ``s4_epoch``
+``u_gate_threshold``                 partition  Packet and byte thresholds          Reset, or a threshold port differs
+                                                                                    from its register
+``u_gate_drop``                      partition  ``drop_count``                      Reset, ``drop_clear`` or a drop
+``g_lane[k].u_gate_in``              top        Descriptor input register of lane   Descriptor accepted on lane k
+                                                k
+``g_lane[k].u_gate_hash``            top        Hash, length and tag of lane k      Valid descriptor in lane k's input
+                                                                                    register
+``u_gate_upd``                       top        Hash and length of one lane, one    Valid hash of that lane
+                                                copy a partition
+``u_gate_read``                      top        Read data of a flow-state macro     Read issued at the edge before
+``u_gate_write1`` to ``3``           top        Write data in flight of a macro     Valid write at the stage before
+``u_gate_shortfall``                 top        ``shortfall_q`` of a flow-state     Reset, a decision with folded notices,
+                                                macro                               or a shortfall not yet zero
+``u_gate_error``                     top        ``error_count`` of a flow-state     Reset, or a shortfall or count not
+                                                macro                               yet zero
+``u_gate_counters``                  top        Notice-error and lost counters      Reset, an error clear, or an error or
+                                                with their sums                     lost entry on its way
+``g_item[i].u_gate_entry``           top        Flow and count of notice entry i    An arrival takes or merges into entry i
+``u_gate_config``                    top        Thresholds and epoch length         Reset or a register write
+``u_gate_limit``                     top        Epoch compare value                 Reset, or the edge after a restart
+``u_epoch.u_gate_epoch``             top        Epoch number                        Reset or the end of an epoch
+===================================  =========  ==================================  ======================================
+
+The partition's ``epoch_window`` is high through every reset and for 16 edges after each change of
+``upd_epoch``, counted by ``epoch_settle``. An entry issues at most four edges after it is placed and
+``s4_epoch`` follows ``s1_epoch`` three edges later, so every copy holds a new epoch eight edges after the
+change. Each bank asserts in simulation that all its copies equal the epoch while the gate is closed.
+
 Test
 ====
 
@@ -681,7 +726,7 @@ wide with a spine of 100.9 um between them and two high with a channel of 11.34 
 After freeze, a change to the RTL needs a reason from a report, a review or a failing test, given in its commit
 message and in a record in runs/.
 
-Two changes have been made since freeze. The crossings report of the top's first sign-off showed the core reset
+Three changes have been made since freeze. The crossings report of the top's first sign-off showed the core reset
 reaching about 1,070 registers directly from ``rst_n``: synthesis had mapped the reset synchronizer's test bypass
 to a cell with a redundant term that the check reads pin by pin. The bypass is now written as an AO22 and an
 inverter from the kit and kept through synthesis, with the same function (runs, "Top closure").
@@ -693,6 +738,10 @@ complement: the enqueue stages, the bank pipeline's stages 1 to 5, the partition
 epoch, the result outputs, the top's update registers, the flow-index, tag and epoch delay lines, the steering
 outputs and the third write of each flow-state pipeline. Every port behaves as before, and synthesis has 2,005
 fewer cells in each partition and 2,011 fewer at the top (runs, "Register polarity").
+
+The power breakdown at the bench's workload showed registers clocked in cycles in which they keep their value,
+so the clock gates of the section "Clock gating" were added after freeze, each with the power report as its
+reason (runs, "Power at the workload"). Every port behaves as before.
 
 Targets
 =======

@@ -3,6 +3,7 @@ module efd_axi_regs (
   input rst_n,
   input axi_clk,
   input axi_rst_n,
+  input test_enable,
 
   input s_axi_awvalid,
   output s_axi_awready,
@@ -169,15 +170,21 @@ module efd_axi_regs (
 
   assign epoch_restart = write_epoch_length;
 
-  // register file
-  always @(posedge clk) begin
+  // register file, its configuration clocked only for a write or a reset
+  wire config_clk;
+
+  efd_clock_gate u_gate_config (
+    .clk(clk),
+    .enable(!rst_n || write_pulse),
+    .test_enable(test_enable),
+    .gated_clk(config_clk)
+  );
+
+  always @(posedge config_clk) begin
     if (!rst_n) begin
       pkt_threshold <= 24'd1024;
       byte_threshold <= 32'd1048576;
       epoch_length <= 32'd1048576;
-      drop_clear <= 1'b0;
-      error_clear <= 1'b0;
-      flow_clear <= 1'b0;
     end else begin
       if (write_pkt_threshold) begin
         pkt_threshold <= pkt_threshold_merged;
@@ -188,6 +195,15 @@ module efd_axi_regs (
       if (write_epoch_length) begin
         epoch_length <= (epoch_length_merged < EPOCH_LENGTH_MIN) ? EPOCH_LENGTH_MIN : epoch_length_merged;
       end
+    end
+  end
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      drop_clear <= 1'b0;
+      error_clear <= 1'b0;
+      flow_clear <= 1'b0;
+    end else begin
       drop_clear <= write_control & write_data[0];
       error_clear <= write_control & write_data[1];
       flow_clear <= write_control & write_data[2];

@@ -7,6 +7,8 @@ module efd_bank (
   input  [5:0]  arrival_same_row,
   input  [7:0]  epoch,
   input         epoch_changed,
+  input         epoch_window,
+  input         test_enable,
   input  [2:0]  stamp,
   input  [55:0] placed_length,
   output [3:0]  arrival_drop,
@@ -32,15 +34,15 @@ module efd_bank (
 
   // request queue, a ring of four entries
   reg  [3:0]  entry_valid;
-  reg  [3:0]  entry_scrub;
-  reg  [6:0]  entry_row [0:3];
+  wire [3:0]  entry_scrub;
+  wire [6:0]  entry_row [0:3];
   reg  [7:0]  entry_epoch [0:3];
-  reg  [3:0]  entry_stale;
-  reg  [2:0]  entry_count [0:3];
-  reg  [15:0] entry_bytes [0:3];
-  reg  [2:0]  entry_stamp [0:3];
-  reg  [1:0]  entry_age [0:3];
-  reg  [15:0] entry_lanes [0:3];
+  wire [3:0]  entry_stale;
+  wire [2:0]  entry_count [0:3];
+  wire [15:0] entry_bytes [0:3];
+  wire [2:0]  entry_stamp [0:3];
+  wire [1:0]  entry_age [0:3];
+  wire [15:0] entry_lanes [0:3];
   reg  [1:0]  head;
   reg  [3:0]  joined_valid;
   reg  [7:0]  joined_slot;
@@ -197,34 +199,68 @@ module efd_bank (
     end
   end
 
-  // free slots load whether or not an arrival takes them, so that only the valid bits wait for the placement
-  always @(posedge clk) begin
-    for (slot = 0; slot < 4; slot = slot + 1) begin
-      if (waiting[slot]) begin
-        entry_stale[slot] <= entry_stale[slot] || epoch_changed;
-        entry_count[slot] <= old_count[slot];
-        entry_bytes[slot] <= bytes_total[slot];
-        if (entry_age[slot] != 2'd3) begin
-          entry_age[slot] <= entry_age[slot] + 2'd1;
-        end
-        for (age = 1; age < 4; age = age + 1) begin
-          if (entry_age[slot] == age[1:0]) begin
-            entry_lanes[slot][4*age +: 4] <= entry_lanes[slot][4*age +: 4] | old_lanes[slot];
+  // a place is clocked while it holds an entry, for a forced scrub, and when its index among the free places
+  // is below the number of arrivals, the only case in which an arrival can take it, and a free place keeps its
+  // old contents, which nothing reads
+  wire [2:0] hit_count = {2'b00, arrival_hit[0]} + {2'b00, arrival_hit[1]} + {2'b00, arrival_hit[2]} + {2'b00, arrival_hit[3]};
+
+  genvar place;
+
+  generate
+    for (place = 0; place < 4; place = place + 1) begin : g_place
+      wire        place_clk;
+      reg         place_scrub;
+      reg  [6:0]  place_row;
+      reg         place_stale;
+      reg  [2:0]  place_count;
+      reg  [15:0] place_bytes;
+      reg  [2:0]  place_stamp;
+      reg  [1:0]  place_age;
+      reg  [15:0] place_lanes;
+      integer     column;
+
+      efd_clock_gate u_gate_place (
+        .clk         (clk),
+        .enable      (entry_valid[place] || forced_slot[place] || {1'b0, slot_index[place]} < hit_count),
+        .test_enable (test_enable),
+        .gated_clk   (place_clk)
+      );
+
+      always @(posedge place_clk) begin
+        if (waiting[place]) begin
+          place_stale <= place_stale || epoch_changed;
+          place_count <= old_count[place];
+          place_bytes <= bytes_total[place];
+          if (place_age != 2'd3) begin
+            place_age <= place_age + 2'd1;
           end
+          for (column = 1; column < 4; column = column + 1) begin
+            if (place_age == column[1:0]) begin
+              place_lanes[4*column +: 4] <= place_lanes[4*column +: 4] | old_lanes[place];
+            end
+          end
+        end else begin
+          place_scrub <= forced_slot[place];
+          place_row <= forced_slot[place] ? scrub_row : new_row[place];
+          place_stale <= 1'b0;
+          place_count <= new_count[place];
+          place_bytes <= 16'd0;
+          place_stamp <= stamp;
+          place_age <= 2'd1;
+          place_lanes <= {12'd0, new_lanes[place]};
         end
-      end else begin
-        entry_scrub[slot] <= forced_slot[slot];
-        entry_row[slot] <= forced_slot[slot] ? scrub_row : new_row[slot];
-        entry_epoch[slot] <= epoch;
-        entry_stale[slot] <= 1'b0;
-        entry_count[slot] <= new_count[slot];
-        entry_bytes[slot] <= 16'd0;
-        entry_stamp[slot] <= stamp;
-        entry_age[slot] <= 2'd1;
-        entry_lanes[slot] <= {12'd0, new_lanes[slot]};
       end
+
+      assign entry_scrub[place] = place_scrub;
+      assign entry_row[place] = place_row;
+      assign entry_stale[place] = place_stale;
+      assign entry_count[place] = place_count;
+      assign entry_bytes[place] = place_bytes;
+      assign entry_stamp[place] = place_stamp;
+      assign entry_age[place] = place_age;
+      assign entry_lanes[place] = place_lanes;
     end
-  end
+  endgenerate
 
   // scrub pointer, and the count of edges without a free read slot, a forced scrub taking the 256th
   always @(posedge clk) begin
@@ -277,14 +313,12 @@ module efd_bank (
     s1_row_n <= ~read_row;
     if (issue) begin
       s1_scrub_n <= !entry_scrub[head];
-      s1_epoch_n <= ~(entry_scrub[head] ? epoch : entry_epoch[head]);
       s1_count_n <= ~entry_count[head];
       s1_bytes_n <= ~bytes_total[head];
       s1_stamp_n <= ~entry_stamp[head];
       s1_lanes_n <= ~entry_lanes[head];
     end else begin
       s1_scrub_n <= 1'b0;
-      s1_epoch_n <= ~epoch;
       s1_count_n <= 3'b111;
       s1_bytes_n <= 16'hFFFF;
       s1_stamp_n <= ~stamp;
@@ -343,7 +377,6 @@ module efd_bank (
   always @(posedge clk) begin
     s2_scrub <= s1_scrub;
     s2_row <= s1_row;
-    s2_epoch <= s1_epoch;
     s2_count <= s1_count;
     s2_bytes <= s1_bytes;
     s2_stamp <= s1_stamp;
@@ -377,15 +410,47 @@ module efd_bank (
   always @(posedge clk) begin
     s3_dirty <= !s2_scrub || !fresh;
     s3_row_n <= ~s2_row;
-    s3_epoch_n <= ~s2_epoch;
     s3_value_n[55:32] <= ~(packet_sum[24] ? 24'hFFFFFF : packet_sum[23:0]);
     s3_value_n[31:0] <= ~(byte_sum[32] ? 32'hFFFFFFFF : byte_sum[31:0]);
     s3_stamp_n <= ~s2_stamp;
     s3_lanes_n <= ~s2_lanes;
     s4_row <= s3_row;
-    s4_epoch <= s3_epoch;
     s4_value <= s3_value;
     s5_value_n <= ~s4_value;
+  end
+
+  // epoch copies, clocked only while a change of epoch can still be on its way through them
+  wire epoch_clk;
+
+  efd_clock_gate u_gate_epoch (
+    .clk         (clk),
+    .enable      (epoch_window),
+    .test_enable (test_enable),
+    .gated_clk   (epoch_clk)
+  );
+
+  always @(posedge epoch_clk) begin
+    for (slot = 0; slot < 4; slot = slot + 1) begin
+      if (!waiting[slot]) begin
+        entry_epoch[slot] <= epoch;
+      end
+    end
+    if (issue) begin
+      s1_epoch_n <= ~(entry_scrub[head] ? epoch : entry_epoch[head]);
+    end else begin
+      s1_epoch_n <= ~epoch;
+    end
+    s2_epoch <= s1_epoch;
+    s3_epoch_n <= ~s2_epoch;
+    s4_epoch <= s3_epoch;
+  end
+
+  // every copy holds the current epoch whenever the gate is closed
+  always @(posedge clk) begin
+    if (rst_n && !epoch_window) begin
+      assert (entry_epoch[0] == epoch && entry_epoch[1] == epoch && entry_epoch[2] == epoch && entry_epoch[3] == epoch
+              && s1_epoch == epoch && s2_epoch == epoch && s3_epoch == epoch && s4_epoch == epoch);
+    end
   end
 
   // write stage, with the zero sweep

@@ -1,6 +1,7 @@
 module efd_flow_notice (
   input clk,
   input rst_n,
+  input test_enable,
   input flush,
   input accept,
 
@@ -64,8 +65,8 @@ module efd_flow_notice (
 
   reg [15:0] held;
   reg [15:0] folding;
-  reg [11:0] flow [0:ENTRIES-1];
-  reg [8:0] count [0:ENTRIES-1];
+  wire [11:0] flow [0:ENTRIES-1];
+  wire [8:0] count [0:ENTRIES-1];
   reg [7:0] age [0:ENTRIES-1];
 
   reg [1:0] ready;
@@ -105,17 +106,39 @@ module efd_flow_notice (
       wire [1:0] step = (arrival_valid[0] & hit0[item]) ? (pair ? 2'd2 : 2'd1)
                       : (arrival_valid[1] & ~pair & hit1[item]) ? 2'd1 : 2'd0;
 
+      // flow and count are clocked only when an arrival takes the entry or merges into it
+      wire entry_clk;
+      reg [11:0] entry_flow;
+      reg [8:0] entry_count;
+
+      efd_clock_gate u_gate_entry (
+        .clk(clk),
+        .enable(take0[item] || take1[item] || arrival_valid[0] && hit0[item] || arrival_valid[1] && hit1[item]),
+        .test_enable(test_enable),
+        .gated_clk(entry_clk)
+      );
+
+      always @(posedge entry_clk) begin
+        if (take0[item]) begin
+          entry_flow <= arrival_flow0;
+          entry_count <= pair ? 9'd2 : 9'd1;
+        end else if (take1[item]) begin
+          entry_flow <= arrival_flow1;
+          entry_count <= 9'd1;
+        end else if (held[item]) begin
+          entry_count <= entry_count + {7'd0, step};
+        end
+      end
+
+      assign flow[item] = entry_flow;
+      assign count[item] = entry_count;
+
       always @(posedge clk) begin
         if (take0[item]) begin
-          flow[item] <= arrival_flow0;
-          count[item] <= pair ? 9'd2 : 9'd1;
           age[item] <= 8'd0;
         end else if (take1[item]) begin
-          flow[item] <= arrival_flow1;
-          count[item] <= 9'd1;
           age[item] <= 8'd0;
         end else if (held[item]) begin
-          count[item] <= count[item] + {7'd0, step};
           age[item] <= &age[item] ? 8'd128 : age[item] + 8'd1;
         end
       end

@@ -222,12 +222,42 @@ module efd_flow_pipe (
     if (!rst_n) begin
       decision_bulk <= 1'b0;
       lost_event <= 1'b0;
-      shortfall_q <= 40'd0;
-      error_count <= 11'd0;
     end else begin
       decision_bulk <= compute_valid & |new_bulk;
       lost_event <= compute_valid & |reaches_lost;
+    end
+  end
+
+  // shortfalls and errors are clocked only while they are not zero or may become so
+  wire shortfall_clk;
+  wire error_clk;
+
+  efd_clock_gate u_gate_shortfall (
+    .clk(clk),
+    .enable(!rst_n || compute_valid && |notices || |shortfall_q),
+    .test_enable(test_enable),
+    .gated_clk(shortfall_clk)
+  );
+
+  efd_clock_gate u_gate_error (
+    .clk(clk),
+    .enable(!rst_n || |shortfall_q || |error_count),
+    .test_enable(test_enable),
+    .gated_clk(error_clk)
+  );
+
+  always @(posedge shortfall_clk) begin
+    if (!rst_n) begin
+      shortfall_q <= 40'd0;
+    end else begin
       shortfall_q <= compute_valid ? shortfall : 40'd0;
+    end
+  end
+
+  always @(posedge error_clk) begin
+    if (!rst_n) begin
+      error_count <= 11'd0;
+    end else begin
       error_count <= 11'd0 - shortfall_sum;
     end
   end

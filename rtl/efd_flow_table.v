@@ -178,6 +178,7 @@ module efd_flow_table (
   efd_flow_notice u_notice (
     .clk(clk),
     .rst_n(rst_n),
+    .test_enable(test_enable),
     .flush(~running),
     .accept(running & ~clearing & ~flow_clear),
     .deq_valid(deq_valid),
@@ -200,7 +201,17 @@ module efd_flow_table (
   wire [32:0] errors_next = {1'b0, notice_errors} + {19'd0, error_total};
   wire [32:0] lost_next = {1'b0, lost_count} + {29'd0, lost_total};
 
-  always @(posedge clk) begin
+  // clocked only while an error or a lost entry is on its way, or for a clear
+  wire counter_clk;
+
+  efd_clock_gate u_gate_counters (
+    .clk(clk),
+    .enable(!rst_n || error_clear || |error_count || |lost_event || |error_total || |lost_total),
+    .test_enable(test_enable),
+    .gated_clk(counter_clk)
+  );
+
+  always @(posedge counter_clk) begin
     if (!rst_n) begin
       error_total <= 14'd0;
       lost_total <= 4'd0;

@@ -31,6 +31,8 @@ module efd_part #(
   genvar bank;
   genvar lane;
 
+  wire test_enable = scan_en || test_mode;
+
   // update input register
   reg  [3:0]  in_valid;
   reg  [63:0] in_hash;
@@ -62,11 +64,36 @@ module efd_part #(
   wire [55:0] placed_length = ~placed_length_n;
   wire        epoch_changed = in_epoch != last_epoch;
 
-  // thresholds are registered here because the compare that reads them ends the bank pipeline
-  reg [23:0] packet_threshold;
-  reg [31:0] byte_threshold;
+  // the banks' epoch copies are clocked through every reset and for 16 edges after each change of epoch,
+  // twice the bound, because an entry issues at most four edges after it is placed and s4 follows s1 three
+  // edges later, so every copy holds a new epoch eight edges after in_epoch changes, which each bank asserts
+  reg  [3:0]  epoch_settle;
 
   always @(posedge clk) begin
+    if (!rst_n || epoch_changed) begin
+      epoch_settle <= 4'd15;
+    end else if (epoch_settle != 4'd0) begin
+      epoch_settle <= epoch_settle - 4'd1;
+    end
+  end
+
+  wire        epoch_window = epoch_changed || epoch_settle != 4'd0;
+
+  // thresholds are registered here because the compare that reads them ends the bank pipeline, and they
+  // are clocked only when a port value differs
+  reg [23:0] packet_threshold;
+  reg [31:0] byte_threshold;
+  wire       threshold_clk;
+  wire       threshold_change = !rst_n || cfg_pkt_threshold != packet_threshold || cfg_byte_threshold != byte_threshold;
+
+  efd_clock_gate u_gate_threshold (
+    .clk         (clk),
+    .enable      (threshold_change),
+    .test_enable (test_enable),
+    .gated_clk   (threshold_clk)
+  );
+
+  always @(posedge threshold_clk) begin
     packet_threshold <= cfg_pkt_threshold;
     byte_threshold <= cfg_byte_threshold;
   end
@@ -151,6 +178,8 @@ module efd_part #(
         .arrival_same_row   (same_row),
         .epoch              (in_epoch),
         .epoch_changed      (epoch_changed),
+        .epoch_window       (epoch_window),
+        .test_enable        (test_enable),
         .stamp              (stamp),
         .placed_length      (placed_length),
         .arrival_drop       (bank_drop[4*bank +: 4]),
@@ -216,23 +245,35 @@ module efd_part #(
   always @(posedge clk) begin
     if (!rst_n) begin
       counted_drop <= 4'd0;
-      drop_count <= 32'd0;
     end else begin
       counted_drop <= lane_drop;
-      if (drop_clear) begin
-        drop_count <= 32'd0;
-      end else if (drop_sum[32]) begin
-        drop_count <= 32'hFFFFFFFF;
-      end else begin
-        drop_count <= drop_sum[31:0];
-      end
+    end
+  end
+
+  wire drop_clk;
+
+  efd_clock_gate u_gate_drop (
+    .clk         (clk),
+    .enable      (!rst_n || drop_clear || |counted_drop),
+    .test_enable (test_enable),
+    .gated_clk   (drop_clk)
+  );
+
+  always @(posedge drop_clk) begin
+    if (!rst_n) begin
+      drop_count <= 32'd0;
+    end else if (drop_clear) begin
+      drop_count <= 32'd0;
+    end else if (drop_sum[32]) begin
+      drop_count <= 32'hFFFFFFFF;
+    end else begin
+      drop_count <= drop_sum[31:0];
     end
   end
 
   // enqueue bus, north row then south row
   // The south row stores the complement, so that both rows take their data straight from a flop's inverted
   // output and the bus passes the partition without an inverter.
-  wire         test_enable = scan_en || test_mode;
   wire         enq_middle_valid;
   wire [511:0] enq_middle_data;
   wire [511:0] enq_middle_data_n = ~enq_middle_data;

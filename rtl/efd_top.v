@@ -143,6 +143,7 @@ module efd_top (
     .rst_n(core_reset_n),
     .axi_clk(axi_clk),
     .axi_rst_n(axi_reset_n),
+    .test_enable(test_enable),
     .s_axi_awvalid(s_axi_awvalid),
     .s_axi_awready(s_axi_awready),
     .s_axi_awaddr(s_axi_awaddr),
@@ -179,6 +180,7 @@ module efd_top (
     .rst_n(core_reset_n),
     .epoch_length(epoch_length),
     .restart(epoch_restart),
+    .test_enable(test_enable),
     .epoch(epoch)
   );
 

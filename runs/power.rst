@@ -296,32 +296,162 @@ Not proposed
   1,000 compare cells.
 - The delay line, descriptor, hash and update registers pass new data in 95% of cycles at this workload.
 
+Gates made
+----------
+
+P2, P1, P3, P4, T1, T2 and T4 were made in that order, on top of the register-polarity change that stores some
+registers complemented. P5, P6, T3 and T5 were left out. Every gate is an ``efd_clock_gate`` whose test enable is
+``scan_en`` or test mode, and "Euclase-EFD specification, Clock gating" lists them with their enables. The
+registers keep their next-state logic as it was, so with the gates open in test mode they load as before.
+
+P2 was first built with the simpler enable (``entry_valid[s] || forced_scrub || |arrival_hit``). Its worst
+path to a place gate's enable then had 198 ps of setup slack at the slow corner, so the exact enable
+(``entry_valid[s] || forced_slot[s] || {1'b0, slot_index[s]} < hit_count``) was put in, and its worst path kept
+84 ps. A scratch assertion that no place becomes valid while its enable is low held in all nine bench runs. The
+queue's per-place registers now live in the generate block of each place (``g_place[s].place_row`` and so on)
+and reach the old array names through wires. Written as array elements from four processes on four clocks, they
+had been read as memories by the mutant check's prover, which then could not model the design.
+
+P1 adds ``epoch_settle`` and ``epoch_window`` in efd_part and one gate a bank. The bound is written beside the
+counter, and each bank carries an immediate assertion that its eight epoch copies equal the epoch whenever the
+gate is closed. With the counter loaded with 3 instead of 15 in a scratch copy, the assertion failed in the
+aging, BIST and directed runs (``[ProcAssertFail] immediate assertion failed`` at the bank's assertion), and the
+BIST run also failed the bench. With 15 it holds in all nine runs.
+
+T4 adds ``restart_seen``, which takes ``restart`` one edge late and opens the gate of ``count_limit``. Both
+enables of efd_epoch and the one of the register file include the core reset, as do P3, P4 and T1.
+
 After the changes
 -----------------
 
-These figures are to come from a power run on the changed layouts, ``signoff run ... --only power``, one level at
-a time.
+Each partition figure comes from ``signoff run signoff/efd_part.toml -j 4 --only power --out
+build/signoff/cg.part.power`` on the layout of the step, built with ``make efd_part-final NUM_CORES=8``, and
+the share of gated flops from ``scripts/clock_gating.py`` on the same run. The "after" column is the last step
+(P3 and P4). The top was not laid out or power-analysed, so its column stays empty.
 
 =======================  ==========  ===========  ==========  ===========
 Figure (mW)              Partition   Partition    Top         Top
                          1.0         after        1.0         after
 =======================  ==========  ===========  ==========  ===========
-Clock network            3.60        not run      5.34        not run
-Registers                9.95        not run      11.36       not run
-Combinational logic      6.05        not run      16.75       not run
-Less macros              19.60       not run      33.46       not run
-Flops behind a gate      19.0%       not run      54.0%       not run
+Clock network            3.60        3.14         5.34        not run
+Registers                9.95        8.03         11.36       not run
+Combinational logic      6.05        6.21         16.75       not run
+Less macros              19.60       17.38        33.46       not run
+Flops behind a gate      19.0%       49.5%        54.0%       not run
 =======================  ==========  ===========  ==========  ===========
+
+The partition now has 34 gates over 2,672 of its 5,401 flops, and they pass 0.466 of the clock edges on average
+at the workload. The place gates of the six banks pass 0.42 to 0.49 of the edges (0.58 to 0.66 with the simpler
+enable), the epoch gates 0.005, the threshold gate 0.002 and the drop gate 0.027. Four copies at 17.38 mW and the
+top at its 1.0 figure give 103.0 mW on the followed figure, against the aim of 106 mW. The top's own gates
+(T1, T2, T4, estimated at 1.28 mW above) and the polarity change at the top are not measured.
+
+Each step was laid out afresh, so its clock network is a new tree, and the steps' differences carry that noise
+(the clock network moved by 0.2 mW between runs whose clocked flops barely changed). The polarity change alone
+was built and analysed in a copy of the tree with the same flow and configuration.
+
+===========================  ======  =====  =========  =====  ===========  ==========
+Step                         Less    Clock  Registers  Logic  Gain of the  Estimate,
+                             macros                           step         a copy
+===========================  ======  =====  =========  =====  ===========  ==========
+Polarity change alone        19.64   3.64   9.80       6.20
+P2, simpler enable           19.17   3.84   9.09       6.24   0.48         0.60
+P1                           17.87   3.35   8.55       5.98   1.30         0.55
+P2, exact enable             17.59   3.12   8.17       6.30   0.28         0.39
+P3 and P4                    17.38   3.14   8.03       6.21   0.21         0.13
+Together                                                      2.27         1.66
+===========================  ======  =====  =========  =====  ===========  ==========
+
+The measured saving is larger than the estimate, mainly because the leaf clock buffers behind a closed gate stop
+too, which the estimate left out. P1's step also took most of the noise of the tree. All four copies gain 9.1 mW.
+
+Checks
+------
+
+Every step was checked as below. The partition's equivalence is ``make efd_part-equiv NUM_CORES=8``, which
+proves the placed netlist of the step equal to its RTL. The top's is ``make efd_top-equiv`` on the synthesized
+top with the partitions as black boxes. The bench line counts the nine runs of the locked testbench in the
+four-state simulator, and the sign-off front runs go to build/signoff/cg.part.front and cg.top.front.
+
+=====================  ===========  ==========  ===============  ===============  ============  =======
+Step                   Equivalence  Bench, 4-   Coverage, lines  Mutants caught,  Setup / hold  xcheck
+                                    state runs  and branches     all / control    (ps)
+=====================  ===========  ==========  ===============  ===============  ============  =======
+1.0                                             98.7 / 97.1%     28/30, 19/20     +22.5 / +9.0
+P2, simpler enable     equivalent   9 pass      98.7 / 98.0%     26/30, 18/20     +25.8 / +5.4  pass
+P2, registers moved    equivalent   9 pass      passed           25/30, 18/20                   pass
+P1                     equivalent   9 pass      passed           25/30, 17/20     +25.4 / +2.8  pass
+P2, exact enable       equivalent   9 pass      98.7 / 98.1%     25/30, 17/20     +29.0 / +3.9  pass
+P3 and P4              equivalent   9 pass      98.7 / 98.2%     26/30, 17/20     +17.0 / +8.2  pass
+T1, T2, T4 (top)       equivalent   9 pass      99.1 / 95.1%     27/30, 18/20                   pass
+=====================  ===========  ==========  ===============  ===============  ============  =======
+
+The partition's coverage and mutant figures are its own (``--only lock,design,coverage,mutants``). The coverage
+figures of two of these runs were not kept, only their pass. The step that moved the queue registers changed
+their names alone and was not laid out. At 25 of 30 the mutant check failed its bar of 26 after the registers
+were moved and after P1 and the exact enable, and passed again at 26 of 30 after P3 and P4, whose new code
+changed the draw. The setup and hold columns are sign-off's ``--only slack`` on each step's layout. The worst
+setup path after P3 and P4 is the byte sum of a queue place (``joined_slot[0]`` to ``place_bytes[15]`` in bank
+3), and the worst hold path is a scan input of a place's byte count at the fast corner. The new enables kept at
+least 45 ps of setup slack at their gates, the least at ``u_gate_threshold`` from ``cfg_byte_threshold`` through
+the 56-bit compare. The partition's RTL has changed only in two comments since the P3 and P4 runs, and the top's three steps were
+each proved equal in a copy of the tree holding that step's RTL, then together in build/equiv/efd_top.
+
+The partition's survivors after P3 and P4 are listed below with what they change. None was answered, because
+the testbench is locked and the design is not changed to remove a survivor.
+
+=========  ==========================================================================================================
+Mutant     What it changes
+=========  ==========================================================================================================
+13         ``res_drop`` of lane 2 held at 0. The top does not read ``res_drop``, so no port of the top shows it. The
+           statement is part of the polarity change.
+15         A forced scrub leaves stage 1 as an update of zero packets. It then writes back its row with its own counts
+           instead of leaving it, or clears it as a scrub does, so only the macro's write port differs. Also a
+           statement of the polarity change.
+22         Bit 6 of stage 1's epoch held at 1 in bank 2 in cycles without an issue. Behind the epoch gate such a
+           value is kept until the next change of epoch, and the bank then tags and compares its rows with that
+           epoch throughout, so only counts written in the first 16 edges of an epoch are lost. New with P1,
+           which moved the statement behind the gate.
+29         ``s2_valid`` of bank 4 set through reset, as mutant 27 of 1.0.
+93         ``epoch_settle`` reloaded in every cycle, which keeps the epoch gates open. The function is unchanged, but
+           the prover could not show it within its time. New with P1.
+98         A merged update's result lanes recorded under every age of its entry, so its result bits also land in the
+           release slots of other updates of bank 2. The statement is 1.0's, renamed by P2.
+107        The busy-slot count of bank 2 keeps counting while the bank is disabled, as in 1.0.
+=========  ==========================================================================================================
+
+The top's front run, ``signoff run signoff/efd_top.toml -j 4 --only lock,design,bench,coverage,mutants --out
+build/signoff/cg.top.front``, was made once on the final RTL. The locked bench passed all 14 items in the
+simulator that sign-off uses, with the note that its runs took 46 s in all, above the 40 s that keeps gate
+simulation and mutants quick. Coverage rose from 99.1 / 94.6% in 1.0, and the mutants fell from 29/30 and 19/20
+to 27/30 and 18/20, within the bars. Four of its five survivors are new. Three of them leave the function as it
+is, because they only open a gate wider or act only while a gate is closed.
+
+=========  ==========================================================================================================
+Mutant     What it changes
+=========  ==========================================================================================================
+5          A notice on port 1 counts for entry 8 whenever its held flow matches, even without a valid notice.
+           Entry 8's T2 gate is closed in those cycles, so the count does not move and the function is unchanged.
+7          ``epoch_window`` of partition 2 is open whenever ``epoch_settle`` is 0, and closed only where it counts
+           4, twelve edges after a change, when every copy has settled. New with P1.
+14         The gate of ``count_limit`` is open outside reset and closed in it, so ``count_limit`` keeps its old
+           value through a reset and loads the length from the edge after it. This shows only where it powers up
+           at 0. New with T4.
+102        The drop counter's gate of partition 1 is always open, as in 1.0. New with P4.
+110        The notice fold ignores a match in the stage register, as top mutant 105 of 1.0.
+=========  ==========================================================================================================
 
 What was run
 ------------
 
-Only the two scripts, on the 1.0 runs' netlists, activity and instance power. No RTL was changed, and no
-synthesis, layout, timing or power run was made on the proposed enables, so every saving above is an estimate
-from 1.0's instance power. The enables' effect on the clock tree and on timing is not known. The four-state reset
-check must be run again after P2, whose free places keep unknown contents from power-up until first used.
+The analysis in the sections before "Gates made" used only the two scripts on the 1.0 runs' netlists,
+activity and instance power, so every saving there is an estimate from 1.0's instance power. The runs after the
+changes are listed with their results above. The top was built only through synthesis, so its timing, layout,
+clock tree and power with the new gates are not known, and neither is its figure in the table. The top's
+sign-off front run was made once, on the final RTL. Flat timing across the levels, the scan shift and BIST checks on netlists, gate
+simulation and the whole sign-off were not run.
 
-The commands were::
+The commands of the analysis were::
 
     python3 scripts/clock_gating.py build/signoff/efd_part/layout/final.v \
         build/signoff/efd_part/activity/activity.tcl --power build/signoff/efd_part/power/instances.tsv
