@@ -103,10 +103,11 @@ export DESCRIPTOR_CLOCK_ADVANCE = 26
 export SETUP_SLACK_MARGIN = 0
 
 # Before routing, hold is repaired only where it misses: a margin just under zero also stops the repair from
-# padding paths that already pass. The ECO on extracted wires then adds the margin, and 3 ps is enough there,
-# since the flow's final hold has come within 1 ps of sign-off's.
+# padding paths that already pass. The ECO on extracted wires then adds the margin. Sign-off read the scan
+# inputs' hold in shift mode 10 ps worse than the flow's ECO did (-5.8 ps against +4.6 ps), so the margin is
+# 10 ps; elsewhere the flow's final hold has come within 1 ps of sign-off's.
 export HOLD_SLACK_MARGIN = -0.5
-export ECO_HOLD_MARGIN = 3
+export ECO_HOLD_MARGIN = 10
 
 # the router's own settings, sourced before global placement and global route
 export ROUTER_SETTINGS_TCL ?= $(abspath $(EFD_TOP_FLOW)/../../tools/router_settings.tcl)

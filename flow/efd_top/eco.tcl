@@ -1,6 +1,11 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_3_fillcell.odb 5_1_grt.sdc
 source $::env(EFD_TOP_FLOW)/constraints.tcl
+
+# The flow's own stages set this list each time; without it the repairs below size buffers into the delay
+# cells that the list bars.
+set_dont_use $::env(DONT_USE_CELLS)
+
 set block [ord::get_db_block]
 
 # The scan ports are false paths outside shift mode, so their hold is repaired here for shift mode, where the
@@ -167,6 +172,24 @@ orfs_write_sdc $::env(RESULTS_DIR)/5_route.sdc
 extract_corners 5_4_eco_before
 puts "eco: markers left on $markers nets; before, [slack_line]"
 
+# hold uncertainty of each clock as the constraints set it, read back from the written constraints
+proc clock_hold_uncertainty {} {
+  set path $::env(OBJECTS_DIR)/5_4_eco_constraints.sdc
+  write_sdc $path
+  set values {}
+  set file [open $path]
+  foreach line [split [read $file] "\n"] {
+    if {[regexp {^set_clock_uncertainty -hold (\S+) (\S+)$} $line match value clock]} {
+      dict set values $clock $value
+    }
+  }
+  close $file
+  if {[dict size $values] == 0} {
+    error "eco: no clock has a hold uncertainty in $path"
+  }
+  return $values
+}
+
 # Hold and setup misses are repaired in place: repaired and moved cells lose their wires, which are routed
 # again from incremental guides, and the fillers come back afterwards. The repair keeps setup slack in hand,
 # since the rerouted nets have cost up to 30 ps of setup; a round that still misses is followed by another.
@@ -182,7 +205,17 @@ for {set round 1} {$round <= 3 && ([worst_slack -max] < 0 || [worst_slack -min] 
   unset_case_analysis $test_mode_pins
   repair_design
   set_case_analysis 1 $test_mode_pins
-  repair_timing -setup_margin $eco_setup_margin -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
+  # The margin goes onto the clocks' hold uncertainty for this repair alone, and the repair aims just under
+  # zero as it does before routing, because a repair margin of zero or more also pads the ends that already
+  # meet it. The uncertainty is set back before the constraints are written.
+  set hold_uncertainty [clock_hold_uncertainty]
+  dict for {clock value} $hold_uncertainty {
+    set_clock_uncertainty -hold [expr {$value + $::env(ECO_HOLD_MARGIN)}] [get_clocks $clock]
+  }
+  repair_timing -setup_margin $eco_setup_margin -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+  dict for {clock value} $hold_uncertainty {
+    set_clock_uncertainty -hold $value [get_clocks $clock]
+  }
   detailed_placement
 
   set touched {}
