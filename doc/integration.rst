@@ -12,6 +12,10 @@ and the design in "Euclase-EFD specification". Coordinates come from the routed 
 8f2c812 (build/efd_top/final.def and build/efd_part/final.def, runs/release_1_0.rst). Every other figure names
 the run and commit that gave it.
 
+This manual describes release 1.0. The smaller outlines of the work toward release 1.1 (partition 157.68 x
+78.84 um, top 416.664 x 183.060 um) are given in "Euclase-EFD specification", section "Floorplan", and this
+manual follows them once that release is made.
+
 Outline
 =======
 

@@ -22,7 +22,15 @@ partition, candidate   sign-off   +22.5       0            +9.0       0         
 top, candidate         sign-off   +40.4       0            +7.5       not read  0      6,657          release_1_0
 partition, release     sign-off   +22.5       0            +9.0       0         0      4,420          release_1_0
 top, release           sign-off   +40.4       0            +7.5       not read  0      6,657          release_1_0
+partition, hold fixed  sign-off   +19.7       0            +7.7       not read  -      4,369          part_cells
+partition, enq clock   sign-off   +22.7       0            +4.9       not read  -      4,284          part_cells
+top, waste removed     sign-off   +26.7       0            +7.7       not read  -      6,532          top_waste
+partition, gated       sign-off   +25.4       0            +1.3       not read  -      4,301          area_power
+top, gated, ECO 3 ps   sign-off   +30.6       0            -5.8       not read  -      6,708          area_power
 =====================  =========  ==========  ===========  =========  ========  =====  =============  ==========
+
+The rows from "partition, hold fixed" on come from sign-off runs limited to some checks (``--only``), in
+which DRC was not run (-).
 
 Figures marked (GR) are the flow's own report after global route, not sign-off's. Overflow marked adj. is the
 router's count of gcell edges over the capacity that its layer adjustments leave, on edges that all had free

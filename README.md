@@ -14,6 +14,45 @@ The specification is doc/plan.rst, the ports and registers are in doc/interface.
 doc/design_review.rst. The RTL is frozen (doc/plan.rst, "RTL freeze").
 Chip integration of the hardened top is described in doc/integration.rst.
 
+## Toward release 1.1
+
+Release 1.1 is to be the same function in smaller outlines, with fewer cells and less power. It is not yet
+released and nothing below is signed off: no whole sign-off run has been made on these layouts. The figures come
+from sign-off runs limited to some checks (`--only`), on the partition built from commit 2a18ac3 and the top
+built on it from commit daf4c91; the top's power and flat timing are from the same top with the ECO's hold
+margin at 3 ps (runs/area_power.rst). The layout
+pictures show these layouts.
+
+| Figure | Release 1.0 | Now | Aim |
+|---|---|---|---|
+| Placed cells, all levels | 176,113 | 166,268 (partition 29,063, top 50,016) | 160,000 at most |
+| Partition die, utilization | 12,602 um2, 53.1% | 12,431 um2, 52.8% | smaller, at 53% |
+| Top die | 77,082 um2 | 76,275 um2, channel 11.88 um | smaller |
+| Power less macros, all levels | 111.9 mW | 98.8 mW (partition 16.79, top 31.63) | 106 mW at most |
+| Partition setup, hold | +22.5, +9.0 ps | +25.4, +1.3 ps | 0 ps |
+| Flat timing, setup and hold | +16.9, +5.6 ps | +17.9, +3.5 ps | met |
+
+Done so far: the register polarity is written in the RTL so that no inverter stands between a flop and the
+next flop or a port (runs/register_polarity.rst); hold is repaired before routing only where it misses, with
+the margin added in the ECO on extracted wires, at both levels (runs/part_cells.rst); the top's enqueue port
+buffers have no repair buffers in series, and its descriptor capture registers are clocked 26 ps early
+(runs/top_waste.rst); clock gates cover 49.5% of a partition's flops (runs/power.rst); the outlines are sized
+for the new cell area and were reviewed (doc/design_review.rst, "Review of the smaller outlines").
+
+Open:
+
+- The whole sign-off run, the renewal of the recorded figures with `--record`, and the release run from a
+  clean checkout have not been made.
+- The cell count misses its aim by about 6,000; what is left is listed in runs/area_power.rst.
+- The partition's hold at the fast corner is +1.3 ps, against +9.0 ps in 1.0, and its port registers stand
+  30.9 ps from the mean (bar 41.65 ps). The top's port registers were not judged by sign-off's clocks check
+  since the descriptor branches were advanced (the project's estimate is 36.9 ps).
+- Surviving mutants of the last runs (partition 26/30 and 17/20, top 27/30 and 18/20, within the bars):
+  partition 13, 15, 22, 29, 93, 98 and 107, top 5, 7, 14, 102 and 110, each listed with what it changes in
+  runs/power.rst. The bench is locked, so they have no better test. Partition 22 is a real fault in one bank's
+  epoch copy that the bench misses, because it loses only counts written in the first 16 edges of an epoch.
+- The locked bench's runs take 46 s in all in sign-off's simulator, above the 40 s that it advises.
+
 ## Release 1.0
 
 Release 1.0 is commit 8f2c812. From a clean checkout with an empty build folder, one call of `make signoff` with
