@@ -52,6 +52,8 @@ Partition die, utilization                          12,602 um2,      12,431 um2,
                                                     53.13%
 Top die                                             77,082 um2       76,275 um2
 Partition setup, hold                               +22.5, +9.0 ps   +25.4, +1.3 ps
+Top setup, hold                                     +40.4, +7.5 ps   +30.7, +1.9 ps
+Top static IR drop, bench's workload                1.27%            0.59%
 Partition port registers from the mean              6.4 ps           30.9 ps (bar 41.65 ps)
 Partition power, less macros                        19.60 mW         16.79 mW
 Top power, own cells less macros                    33.46 mW         31.63 mW (margin 3 ps)
@@ -80,7 +82,8 @@ fast corner, where the flow's ECO had read +4.6 ps::
 
 The scan inputs' hold in shift mode is read about 10 ps worse by sign-off than by the ECO, so the top's margin
 is now 10 ps (commit daf4c91). The ECO then put in 309 hold buffers and read +10.5 ps at the fast corner, and
-sign-off's slack check passed all 84 items. Before this change the
+sign-off's slack check passed all 84 items (setup +30.7 ps, hold +1.9 ps). Sign-off's ir check on that top,
+fed from the regenerated bump points, read 0.59% against its 2% share. Before this change the
 ECO's repair margin padded every end under 3 ps and took 758 buffers, 1,247 of the top's cells were delay cells
 that the don't-use list bars, and hold passed at +2.4 ps.
 

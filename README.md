@@ -30,6 +30,8 @@ pictures show these layouts.
 | Top die | 77,082 um2 | 76,275 um2, channel 11.88 um | smaller |
 | Power less macros, all levels | 111.9 mW | 98.8 mW (partition 16.79, top 31.63) | 106 mW at most |
 | Partition setup, hold | +22.5, +9.0 ps | +25.4, +1.3 ps | 0 ps |
+| Top setup, hold | +40.4, +7.5 ps | +30.7, +1.9 ps | 0 ps |
+| Top static IR drop, bench's workload | 1.27% | 0.59% | 2% |
 | Flat timing, setup and hold | +16.9, +5.6 ps | +17.9, +3.5 ps | met |
 
 Done so far: the register polarity is written in the RTL so that no inverter stands between a flop and the
@@ -44,8 +46,8 @@ Open:
 - The whole sign-off run, the renewal of the recorded figures with `--record`, and the release run from a
   clean checkout have not been made.
 - The cell count misses its aim by about 6,000; what is left is listed in runs/area_power.rst.
-- The partition's hold at the fast corner is +1.3 ps, against +9.0 ps in 1.0, and its port registers stand
-  30.9 ps from the mean (bar 41.65 ps). The top's port registers were not judged by sign-off's clocks check
+- Hold margins are thin: +1.3 ps in the partition and +1.9 ps at the top at sign-off, against +9.0 and +7.5 ps
+  in 1.0. The partition's port registers stand 30.9 ps from the mean (bar 41.65 ps). The top's port registers were not judged by sign-off's clocks check
   since the descriptor branches were advanced (the project's estimate is 36.9 ps).
 - Surviving mutants of the last runs (partition 26/30 and 17/20, top 27/30 and 18/20, within the bars):
   partition 13, 15, 22, 29, 93, 98 and 107, top 5, 7, 14, 102 and 110, each listed with what it changes in
