@@ -47,8 +47,12 @@ Open:
   clean checkout have not been made.
 - The cell count misses its aim by about 6,000; what is left is listed in runs/area_power.rst.
 - Hold margins are thin: +1.3 ps in the partition and +1.9 ps at the top at sign-off, against +9.0 and +7.5 ps
-  in 1.0. The partition's port registers stand 30.9 ps from the mean (bar 41.65 ps). The top's port registers were not judged by sign-off's clocks check
-  since the descriptor branches were advanced (the project's estimate is 36.9 ps).
+  in 1.0. The partition's port registers stand 30.9 ps from the mean (bar 41.65 ps). The top's port registers
+  were not judged by sign-off's clocks check since the descriptor branches were advanced (the project's
+  estimate is 36.9 ps).
+- CI (`make -k -j 3 ci`) passed from an empty build folder and HOME on commit 2614eba in about 21 minutes,
+  over its 20-minute aim: the top's bench, coverage and mutants took 1,299 s, since the bench's runs are longer
+  with the clock gates.
 - Surviving mutants of the last runs (partition 26/30 and 17/20, top 27/30 and 18/20, within the bars):
   partition 13, 15, 22, 29, 93, 98 and 107, top 5, 7, 14, 102 and 110, each listed with what it changes in
   runs/power.rst. The bench is locked, so they have no better test. Partition 22 is a real fault in one bank's
