@@ -5,34 +5,34 @@ efd_part,bench_drop_rate,0.007703
 efd_part,bench_notices_per_cycle,1.7485
 efd_part,bench_updates_per_cycle,4
 efd_part,bench_window_cycles,4000
-efd_part,cell_area_um2,4420.17
-efd_part,core_area_um2,11592.3
-efd_part,die_area_um2,12602.4
+efd_part,cell_area_um2,4301.1
+efd_part,core_area_um2,11428.4
+efd_part,die_area_um2,12431.5
 efd_part,excepted_endpoints,24
 efd_part,exceptions,13
-efd_part,hold_slack_ns,0.009028
+efd_part,hold_slack_ns,0.00134
 efd_part,period_ns,0.833
-efd_part,power_mw,32.4317
-efd_part,setup_slack_ns,0.022473
-efd_part,synth_cells,25222
-efd_part,timed_endpoints,47377
-efd_part,wire_length_um,217936
+efd_part,power_mw,29.6303
+efd_part,setup_slack_ns,0.025384
+efd_part,synth_cells,23315
+efd_part,timed_endpoints,47537
+efd_part,wire_length_um,214128
 efd_top,bench_bist_cycles,770
 efd_top,bench_decision_latency_cycles,14
 efd_top,bench_drop_rate,0.007703
 efd_top,bench_notices_per_cycle,1.7485
 efd_top,bench_updates_per_cycle,4
 efd_top,bench_window_cycles,4000
-efd_top,cell_area_um2,6656.83
-efd_top,core_area_um2,77082.5
-efd_top,die_area_um2,77082.5
+efd_top,cell_area_um2,6729.3
+efd_top,core_area_um2,76274.5
+efd_top,die_area_um2,76274.5
 efd_top,excepted_endpoints,7901
 efd_top,exceptions,25
-efd_top,hold_slack_ns,0.007516
+efd_top,hold_slack_ns,0.001888
 efd_top,max_delays_ns,15.833
 efd_top,period_ns,0.833
-efd_top,power_mw,180.277
-efd_top,setup_slack_ns,0.040444
-efd_top,synth_cells,36074
+efd_top,power_mw,167.266
+efd_top,setup_slack_ns,0.03065
+efd_top,synth_cells,34240
 efd_top,timed_endpoints,71093
-efd_top,wire_length_um,688673
+efd_top,wire_length_um,689154
