@@ -95,6 +95,14 @@ foreach pin $registers {
   dict lappend branches $iterm $pin
 }
 
+# whether a branch's error (ps after the target) is better than another: not ahead before ahead, then nearer
+proc trim_better {trial error} {
+  if {($trial >= 0) != ($error >= 0)} {
+    return [expr {$trial >= 0}]
+  }
+  return [expr {abs($trial) < abs($error)}]
+}
+
 # A buffer of the branch's own takes its clock from ever higher nets of the tree, beside their drivers, until
 # the branch is early; the balance then adds buffers in front of the branch until it is nearest the target.
 set ::descriptor_target [expr {[mean_latency $others] - $::env(DESCRIPTOR_CLOCK_ADVANCE)}]
@@ -129,20 +137,25 @@ dict for {head pins} $branches {
   lassign [balance {$::descriptor_head getNet} {list $::descriptor_head} \
     {expr {[mean_latency $::descriptor_pins] - $::descriptor_target}} "clkbuf_descriptor_$count"] early error added
 
-  # the size of the feed trims what is left
+  # The size of the feed trims what is left. A branch ahead of the target adds to the port skew, which has a
+  # bar, while one behind it only costs hold buffers, so the trim takes the size that leaves the branch
+  # nearest the target but not ahead of it, and the least ahead where every size leaves it ahead.
   if {$feed ne ""} {
     set best [$feed getMaster]
     foreach name [concat BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L $::env(CTS_BUF_LIST)] {
       $feed swapMaster [[ord::get_db] findMaster $name]
       estimate_parasitics -placement
       set trial [expr {[mean_latency $pins] - $::descriptor_target}]
-      if {abs($trial) < abs($error)} {
+      if {[trim_better $trial $error]} {
         set best [$feed getMaster]
         set error $trial
       }
     }
     $feed swapMaster $best
     estimate_parasitics -placement
+  }
+  if {$error < 0} {
+    puts [format "descriptor_clock: %s stays %.1f ps ahead of the target" [[$head getInst] getName] [expr {-$error}]]
   }
   puts [format "descriptor_clock: %s with %d registers, %.1f ps after the target, %.1f ps after %d buffers" \
     [[$head getInst] getName] [llength $pins] $start $error [expr {$added + ($feed ne "")}]]
