@@ -99,8 +99,8 @@ export EFD_TOP_SDC ?= $(abspath $(EFD_TOP_FLOW)/../../sdc/efd_top.sdc)
 # of the mean at every corner, and the slow corner, with the longest latencies, comes nearest that bar.
 # Sign-off's extracted latencies put the earliest of these registers 9.4 ps further ahead than the flow's
 # placement estimate did (43.5 ps against 34.1 ps at 26 ps, with a branch trimmed 8.1 ps past the target), so
-# the advance is 22 ps and no branch is trimmed past it: about 31 ps at sign-off, 10 ps inside the bar.
-export DESCRIPTOR_CLOCK_ADVANCE = 22
+# the advance is 24 ps and no branch is trimmed past it: about 34 ps at sign-off, 8 ps inside the bar.
+export DESCRIPTOR_CLOCK_ADVANCE = 24
 
 # repair, at the slow corner for setup and at both for hold
 export SETUP_SLACK_MARGIN = 0

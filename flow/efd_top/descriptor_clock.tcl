@@ -137,23 +137,46 @@ dict for {head pins} $branches {
   lassign [balance {$::descriptor_head getNet} {list $::descriptor_head} \
     {expr {[mean_latency $::descriptor_pins] - $::descriptor_target}} "clkbuf_descriptor_$count"] early error added
 
-  # The size of the feed trims what is left. A branch ahead of the target adds to the port skew, which has a
-  # bar, while one behind it only costs hold buffers, so the trim takes the size that leaves the branch
-  # nearest the target but not ahead of it, and the least ahead where every size leaves it ahead.
-  if {$feed ne ""} {
-    set best [$feed getMaster]
-    foreach name [concat BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L $::env(CTS_BUF_LIST)] {
-      $feed swapMaster [[ord::get_db] findMaster $name]
+  # The feed's size, and one more buffer of any size ahead of the branch, trim what is left. A branch ahead of
+  # the target adds to the port skew, which has a bar, while one behind it only costs hold buffers, so the trim
+  # takes the pair that leaves the branch nearest the target but not ahead of it, and the least ahead where
+  # every pair leaves it ahead.
+  set sizes [concat BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L $::env(CTS_BUF_LIST)]
+  set feed_sizes [expr {$feed eq "" ? [list ""] : $sizes}]
+  set best_feed [expr {$feed eq "" ? "" : [[$feed getMaster] getName]}]
+  set best_extra ""
+  foreach extra [concat [list ""] $sizes] {
+    set buffer ""
+    if {$extra ne ""} {
+      set buffer [add_buffer [$head getNet] [list $head] "clkbuf_descriptor_${count}_trim"]
+      $buffer swapMaster [[ord::get_db] findMaster $extra]
+    }
+    foreach name $feed_sizes {
+      if {$name ne ""} {
+        $feed swapMaster [[ord::get_db] findMaster $name]
+      }
       estimate_parasitics -placement
       set trial [expr {[mean_latency $pins] - $::descriptor_target}]
       if {[trim_better $trial $error]} {
-        set best [$feed getMaster]
+        set best_feed $name
+        set best_extra $extra
         set error $trial
       }
     }
-    $feed swapMaster $best
-    estimate_parasitics -placement
+    if {$buffer ne ""} {
+      remove_buffer $buffer
+    }
   }
+  if {$feed ne ""} {
+    $feed swapMaster [[ord::get_db] findMaster $best_feed]
+  }
+  if {$best_extra ne ""} {
+    set buffer [add_buffer [$head getNet] [list $head] "clkbuf_descriptor_${count}_trim"]
+    $buffer swapMaster [[ord::get_db] findMaster $best_extra]
+    incr added
+  }
+  estimate_parasitics -placement
+  set error [expr {[mean_latency $pins] - $::descriptor_target}]
   if {$error < 0} {
     puts [format "descriptor_clock: %s stays %.1f ps ahead of the target" [[$head getInst] getName] [expr {-$error}]]
   }
