@@ -23,16 +23,16 @@ efd_top,bench_drop_rate,0.007703
 efd_top,bench_notices_per_cycle,1.7485
 efd_top,bench_updates_per_cycle,4
 efd_top,bench_window_cycles,4000
-efd_top,cell_area_um2,6729.3
+efd_top,cell_area_um2,6753.59
 efd_top,core_area_um2,76274.5
 efd_top,die_area_um2,76274.5
-efd_top,excepted_endpoints,7901
+efd_top,excepted_endpoints,7943
 efd_top,exceptions,25
-efd_top,hold_slack_ns,0.001888
+efd_top,hold_slack_ns,0.003842
 efd_top,max_delays_ns,15.833
 efd_top,period_ns,0.833
-efd_top,power_mw,167.266
-efd_top,setup_slack_ns,0.03065
+efd_top,power_mw,167.403
+efd_top,setup_slack_ns,0.027836
 efd_top,synth_cells,34240
-efd_top,timed_endpoints,71093
-efd_top,wire_length_um,689154
+efd_top,timed_endpoints,71313
+efd_top,wire_length_um,684001
