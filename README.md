@@ -16,40 +16,45 @@ Chip integration of the hardened top is described in doc/integration.rst.
 
 ## Toward release 1.1
 
-Release 1.1 is to be the same function in smaller outlines, with fewer cells and less power. It is not yet
-released and nothing below is signed off: no whole sign-off run has been made on these layouts. The figures come
-from sign-off runs limited to some checks (`--only`), on the partition built from commit 2a18ac3 and the top
-built on it from commit daf4c91; the top's power and flat timing are from the same top with the ECO's hold
-margin at 3 ps (runs/area_power.rst). The layout
-pictures show these layouts.
+Release 1.1 is the same function in smaller outlines, with fewer cells and less power. It is not yet released.
+The first release run, of commit 366484e, gave SIGNOFF PASS for the partition and failed the top on the port
+registers' clock arrival (43.5 ps from the mean against 41.65 ps) and on one recorded count. Commit 5a9901d
+fixes the clock (runs/release_1_1.rst). On its layouts, whole sign-off runs gave SIGNOFF PASS for `efd_part`
+and for `efd_top` without the release bars, the top's run renewed the recorded figures (commit eaee81c), and
+the project's checks passed. The figures below come from those runs. The release run from a clean checkout has
+not been made on them.
 
 | Figure | Release 1.0 | Now | Aim |
 |---|---|---|---|
-| Placed cells, all levels | 176,113 | 166,268 (partition 29,063, top 50,016) | 160,000 at most |
+| Placed cells, all levels | 176,113 | 166,412 (partition 29,063, top 50,160) | 160,000 at most |
 | Partition die, utilization | 12,602 um2, 53.1% | 12,431 um2, 52.8% | smaller, at 53% |
 | Top die | 77,082 um2 | 76,275 um2, channel 11.88 um | smaller |
-| Power less macros, all levels | 111.9 mW | 98.8 mW (partition 16.79, top 31.63) | 106 mW at most |
+| Power, the bench's workload, all levels | 180.3 mW | 167.4 mW | lower |
+| Power less macros, all levels | 111.9 mW | 98.9 mW (partition 16.79, top 31.79) | 106 mW at most |
 | Partition setup, hold | +22.5, +9.0 ps | +25.4, +1.3 ps | 0 ps |
-| Top setup, hold | +40.4, +7.5 ps | +30.7, +1.9 ps | 0 ps |
-| Top static IR drop, bench's workload | 1.27% | 0.59% | 2% |
-| Flat timing, setup and hold | +16.9, +5.6 ps | +17.9, +3.5 ps | met |
+| Top setup, hold | +40.4, +7.5 ps | +27.8, +3.8 ps | 0 ps |
+| Port registers from the mean, partition and top | 6.4, 19.3 ps | 30.9, 36.2 ps | 41.65 ps |
+| Top static IR drop, bench's workload | 1.27% | 1.04% | 2% |
+| Flat timing, setup and hold | +16.9, +5.6 ps | +17.9, +4.3 ps | met |
 
-Done so far: the register polarity is written in the RTL so that no inverter stands between a flop and the
-next flop or a port (runs/register_polarity.rst); hold is repaired before routing only where it misses, with
-the margin added in the ECO on extracted wires, at both levels (runs/part_cells.rst); the top's enqueue port
-buffers have no repair buffers in series, and its descriptor capture registers are clocked 26 ps early
-(runs/top_waste.rst); clock gates cover 49.5% of a partition's flops (runs/power.rst); the outlines are sized
-for the new cell area and were reviewed (doc/design_review.rst, "Review of the smaller outlines").
+Done: the register polarity is written in the RTL so that no inverter stands between a flop and the next flop
+or a port (runs/register_polarity.rst); hold is repaired before routing only where it misses, with the margin
+added in the ECO on extracted wires, at both levels (runs/part_cells.rst); the top's enqueue port buffers have
+no repair buffers in series, and its descriptor capture registers are clocked about 24 ps early
+(runs/top_waste.rst, runs/release_1_1.rst); clock gates cover 49.5% of a partition's flops (runs/power.rst);
+the outlines are sized for the new cell area and were reviewed (doc/design_review.rst, "Review of the smaller
+outlines").
 
 Open:
 
-- The whole sign-off run, the renewal of the recorded figures with `--record`, and the release run from a
-  clean checkout have not been made.
-- The cell count misses its aim by about 6,000; what is left is listed in runs/area_power.rst.
-- Hold margins are thin: +1.3 ps in the partition and +1.9 ps at the top at sign-off, against +9.0 and +7.5 ps
-  in 1.0. The partition's port registers stand 30.9 ps from the mean (bar 41.65 ps). The top's port registers
-  were not judged by sign-off's clocks check since the descriptor branches were advanced (the project's
-  estimate is 36.9 ps).
+- The release run from a clean checkout of the commit that holds these records, and `make handoff` on it.
+- The cell count misses its aim by about 6,400. A second attempt, the partition's minimum input budgets
+  derived from the top, gave 164,919 in a build of its own with slack and flat timing passing, and is not in
+  these layouts; a third attempt has not been made (runs/release_1_1.rst, "Cells").
+- Hold margins are thin: +1.3 ps in the partition and +3.8 ps at the top at sign-off, against +9.0 and
+  +7.5 ps in 1.0. The top's port registers stand 36.2 ps from the mean, 5.4 ps inside the bar.
+- The partition's rtl check rests 40 of its 17,648 compare points on 20,000 random cycles, not a full proof,
+  and its DRC deck ran on 36 of the die's 128 windows.
 - CI (`make -k -j 3 ci`) passed from an empty build folder and HOME on commit 2614eba in about 21 minutes,
   over its 20-minute aim: the top's bench, coverage and mutants took 1,299 s, since the bench's runs are longer
   with the clock gates.
