@@ -89,7 +89,7 @@ efd_part-place: $(PART_RESULTS)/3_place.odb
 
 # clock tree and the timing repair behind it
 PART_CTS_INPUTS := $(addprefix $(PROJECT_ROOT)/flow/,efd_part/pre_cts.tcl efd_part/cts.tcl efd_part/enqueue_clock.tcl \
-  efd_part/constraints.tcl scripts/macro_clock_detach.tcl scripts/macro_clock_attach.tcl) $(PART_SDC)
+  efd_part/constraints.tcl scripts/macro_clock_detach.tcl scripts/macro_clock_attach.tcl scripts/hold_cells.tcl) $(PART_SDC)
 
 $(PART_STAMPS)/cts.sha: FORCE
 	$(call content_stamp,$(PART_CTS_INPUTS),,rm -f $(PART_RESULTS)/4_1_cts.odb;)
@@ -100,7 +100,8 @@ $(PART_RESULTS)/4_cts.odb: $(PART_RESULTS)/3_place.odb $(PART_STAMPS)/cts.sha
 efd_part-cts: $(PART_RESULTS)/4_cts.odb
 
 # global route with its repair, antennas, detailed route and filler cells
-PART_ROUTE_INPUTS := $(addprefix $(PROJECT_ROOT)/flow/efd_part/,router.tcl detail_route.tcl detail_route_done.tcl) \
+PART_ROUTE_INPUTS := $(addprefix $(PROJECT_ROOT)/flow/efd_part/,router.tcl global_route.tcl detail_route.tcl detail_route_done.tcl) \
+  $(PROJECT_ROOT)/flow/scripts/hold_cells.tcl \
   $(PROJECT_ROOT)/tools/router_settings.tcl
 
 $(PART_STAMPS)/route.sha: FORCE
@@ -112,7 +113,8 @@ $(PART_RESULTS)/5_3_fillcell.odb: $(PART_RESULTS)/4_cts.odb $(PART_STAMPS)/route
 efd_part-route: $(PART_RESULTS)/5_3_fillcell.odb
 
 # repair of what routing leaves, on the routed database; it writes the database that the final stage reads
-PART_ECO_INPUTS := $(addprefix $(PROJECT_ROOT)/flow/efd_part/,eco.tcl constraints.tcl detail_route.tcl detail_route_done.tcl)
+PART_ECO_INPUTS := $(addprefix $(PROJECT_ROOT)/flow/efd_part/,eco.tcl constraints.tcl detail_route.tcl detail_route_done.tcl) \
+  $(PROJECT_ROOT)/flow/scripts/hold_cells.tcl
 
 $(PART_STAMPS)/eco.sha: FORCE
 	$(call content_stamp,$(PART_ECO_INPUTS),,rm -f $(PART_RESULTS)/5_route.odb;)

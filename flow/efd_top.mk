@@ -118,7 +118,7 @@ efd_top-image: $(TOP_BUILD)/placed.png
 # clock tree and the repair behind it
 TOP_CTS_INPUTS := $(addprefix $(PROJECT_ROOT)/flow/,efd_top/pre_cts.tcl efd_top/cts.tcl efd_top/constraints.tcl \
   efd_top/clock_balance.tcl efd_top/descriptor_clock.tcl efd_top/cell_padding.tcl \
-  scripts/macro_clock_attach.tcl) $(TOP_SDC)
+  scripts/macro_clock_attach.tcl scripts/hold_cells.tcl) $(TOP_SDC)
 
 $(TOP_STAMPS)/cts.sha: FORCE
 	$(call content_stamp,$(TOP_CTS_INPUTS),,rm -f $(TOP_RESULTS)/4_1_cts.odb;)
@@ -130,7 +130,7 @@ efd_top-cts: $(TOP_RESULTS)/4_cts.odb
 
 # global route with its repair, detailed route and filler cells
 TOP_ROUTE_INPUTS := $(addprefix $(PROJECT_ROOT)/flow/efd_top/,global_route.tcl cell_padding.tcl detail_route.tcl \
-  detail_route_done.tcl) $(PROJECT_ROOT)/tools/router_settings.tcl
+  detail_route_done.tcl) $(PROJECT_ROOT)/tools/router_settings.tcl $(PROJECT_ROOT)/flow/scripts/hold_cells.tcl
 
 # The router reaches about a dozen markers at the spine's centre within minutes and then holds there, so the
 # detailed route ends after 15 minutes and the ECO stage clears the markers.
@@ -146,7 +146,7 @@ efd_top-route: $(TOP_RESULTS)/5_3_fillcell.odb
 
 # repair of what routing leaves, on the routed database; it writes the database that the final stage reads
 TOP_ECO_INPUTS := $(addprefix $(PROJECT_ROOT)/flow/efd_top/,eco.tcl constraints.tcl cell_padding.tcl detail_route.tcl \
-  detail_route_done.tcl)
+  detail_route_done.tcl) $(PROJECT_ROOT)/flow/scripts/hold_cells.tcl
 
 $(TOP_STAMPS)/eco.sha: FORCE
 	$(call content_stamp,$(TOP_ECO_INPUTS),,rm -f $(TOP_RESULTS)/5_route.odb;)

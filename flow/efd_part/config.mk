@@ -65,7 +65,7 @@ export HOLD_SLACK_MARGIN = -0.5
 export ECO_HOLD_MARGIN = 3
 
 # global route
-export PRE_GLOBAL_ROUTE_TCL = $(EFD_PART_FLOW)/router.tcl
+export PRE_GLOBAL_ROUTE_TCL = $(EFD_PART_FLOW)/global_route.tcl
 
 # detailed route: M5 beside the macro pins is closed while it runs
 export PRE_DETAIL_ROUTE_TCL = $(EFD_PART_FLOW)/detail_route.tcl

@@ -2,9 +2,10 @@ source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_3_fillcell.odb 5_1_grt.sdc
 source $::env(EFD_PART_FLOW)/constraints.tcl
 
-# The flow's own stages set this list each time; without it the hold repair below sizes buffers into the
-# delay cells that the list bars.
+# The flow's own stages set this list each time; without it every repair below could use the cells that the
+# list bars. The hold repair alone frees the kit's delay cells (flow/scripts/hold_cells.tcl).
 set_dont_use $::env(DONT_USE_CELLS)
+source $::env(EFD_SCRIPTS)/hold_cells.tcl
 
 set block [ord::get_db_block]
 
@@ -108,7 +109,8 @@ if {$setup_slack < 0 || $hold_slack < $::env(ECO_HOLD_MARGIN)} {
   dict for {clock value} $hold_uncertainty {
     set_clock_uncertainty -hold [expr {$value + $::env(ECO_HOLD_MARGIN)}] [get_clocks $clock]
   }
-  repair_timing -setup_margin 0 -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+  repair_timing -setup -setup_margin 0 -verbose
+  ::efd_repair_hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
   dict for {clock value} $hold_uncertainty {
     set_clock_uncertainty -hold $value [get_clocks $clock]
   }

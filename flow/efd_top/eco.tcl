@@ -2,9 +2,10 @@ source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_3_fillcell.odb 5_1_grt.sdc
 source $::env(EFD_TOP_FLOW)/constraints.tcl
 
-# The flow's own stages set this list each time; without it the repairs below size buffers into the delay
-# cells that the list bars.
+# The flow's own stages set this list each time; without it every repair below could use the cells that the
+# list bars. The hold repair alone frees the kit's delay cells (flow/scripts/hold_cells.tcl).
 set_dont_use $::env(DONT_USE_CELLS)
+source $::env(EFD_SCRIPTS)/hold_cells.tcl
 
 set block [ord::get_db_block]
 
@@ -212,7 +213,8 @@ for {set round 1} {$round <= 3 && ([worst_slack -max] < 0 || [worst_slack -min] 
   dict for {clock value} $hold_uncertainty {
     set_clock_uncertainty -hold [expr {$value + $::env(ECO_HOLD_MARGIN)}] [get_clocks $clock]
   }
-  repair_timing -setup_margin $eco_setup_margin -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+  repair_timing -setup -setup_margin $eco_setup_margin -verbose
+  ::efd_repair_hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
   dict for {clock value} $hold_uncertainty {
     set_clock_uncertainty -hold $value [get_clocks $clock]
   }
