@@ -8,13 +8,13 @@ serves four ingress pipelines and has its own ports, clocks, resets, TAP, scan p
 nothing is shared between the two copies inside the block.
 
 The ports, field layouts, registers and the behaviour of each reset are specified in "Euclase-EFD interface",
-and the design in "Euclase-EFD specification". Coordinates come from the routed DEFs of the release run, commit
-8f2c812 (build/efd_top/final.def and build/efd_part/final.def, runs/release_1_0.rst). Every other figure names
-the run and commit that gave it.
+and the design in "Euclase-EFD specification". This manual describes release 1.1. Release 1.0, whose outlines
+were larger, has its own manual in its commit, 8f2c812.
 
-This manual describes release 1.0. The smaller outlines of the work toward release 1.1 (partition 157.68 x
-78.84 um, top 416.664 x 183.060 um) are given in "Euclase-EFD specification", section "Floorplan", and this
-manual follows them once that release is made.
+Coordinates come from the routed DEFs of the release run of release 1.1, commit 6d0ec59
+(build/efd_top/final.def and build/efd_part/final.def, runs/release_1_1.rst). Sign-off figures come from the
+whole sign-off run of release 1.1 and the project's own figures from ``make checks`` on the same layouts. Every
+figure names the run that gave it.
 
 Outline
 =======
@@ -22,12 +22,13 @@ Outline
 ==========  ====================  ===================================================  ==========
 Level       Die (um)              Core (um)                                            Die area
 ==========  ====================  ===================================================  ==========
-efd_top     418.608 x 184.140     the whole die                                        77,082 um2
-efd_part    158.76 x 79.38        154.44 x 75.06, 2.16 um inside the die on each side  12,602 um2
+efd_top     416.664 x 183.060     the whole die                                        76,275 um2
+efd_part    157.68 x 78.84        153.36 x 74.52, 2.16 um inside the die on each side  12,431 um2
 ==========  ====================  ===================================================  ==========
 
 The origin of each level is its lower left corner. The long edges face north and south. Rows are 0.27 um high
-on a 0.054 um site.
+on a 0.054 um site. The partition's standard cells, tap cells and macros fill 52.1% of its core (whole sign-off
+run of release 1.1).
 
 Inside ``efd_top`` the partitions stand in a 2 x 2 array around a vertical spine, with the left column mirrored
 about the y axis so that every partition's west edge faces the spine.
@@ -35,17 +36,17 @@ about the y axis so that every partition's west edge faces the spine.
 ============  ===================  ===========  ===========
 Instance      Origin (um)          Orientation  Position
 ============  ===================  ===========  ===========
-``u_part0``   0, 97.200            MY           upper left
-``u_part1``   259.632, 97.200      R0           upper right
-``u_part2``   0, 6.480             MY           lower left
-``u_part3``   259.632, 6.480       R0           lower right
+``u_part0``   0.216, 97.200        MY           upper left
+``u_part1``   258.768, 97.200      R0           upper right
+``u_part2``   0.216, 6.480         MY           lower left
+``u_part3``   258.768, 6.480       R0           lower right
 ============  ===================  ===========  ===========
 
-The spine runs from x = 158.760 to 259.632 um (100.872 um). The plain channel between the rows runs from y =
-85.860 to 97.200 um (11.34 um), with rows only where it crosses the spine. Port strips lie along the south
-edge (y = 0 to 6.480 um) and the north edge (y = 176.580 to 184.140 um). The eight flow-state macros
-(``fakeregfile_128x64``, 8.36 x 33.6 um) stand in two rows of four at the spine's south end, from x = 175.608
-to 242.774 um, with their lower edges at y = 19.440 and 54.000 um.
+Each column stands 0.216 um in from its side edge. The spine runs from x = 157.896 to 258.768 um (100.872 um).
+The plain channel between the rows runs from y = 85.320 to 97.200 um (11.88 um), with rows only where it
+crosses the spine. Port strips lie along the south edge (y = 0 to 6.480 um) and the north edge (y = 176.040 to
+183.060 um). The eight flow-state macros (``fakeregfile_128x64``, 8.36 x 33.6 um) stand in two rows of four at
+the spine's south end, from x = 174.744 to 241.910 um, with their lower edges at y = 19.440 and 54.000 um.
 
 Layers and keep-outs
 --------------------
@@ -83,24 +84,24 @@ x position of its partition pin.
 ======  ====================  ==========  ===================================================================  =====
 Edge    x (um)                Layer       Ports                                                                Pins
 ======  ====================  ==========  ===================================================================  =====
-North   7.116 to 151.500      M5          ``enq_in_valid[0]``, ``enq_in_data[511:0]`` (``u_part0``)            513
-North   7.056 to 151.440      M7          ``enq_in_valid[2]``, ``enq_in_data[1535:1024]`` (``u_part2``)        513
-North   163.548 to 180.688    M5, M7      ``s_axi_*`` and ``axi_clk``                                          108
-North   179.100 to 253.980    M5, M7      ``desc_valid``, ``desc_ready`` and ``desc_data`` by lane, 0 to 3     520
-North   216.464, 216.540      M7, M5      ``rst_n``, ``clk``, between lanes 1 and 2                            2
-North   250.704 to 254.844    M5, M7      ``tck``, ``trst_n``, ``tms``, ``tdi``, ``tdo``                       5
-North   266.892 to 411.276    M5          ``enq_in_valid[1]``, ``enq_in_data[1023:512]`` (``u_part1``)         513
-North   266.832 to 411.216    M7          ``enq_in_valid[3]``, ``enq_in_data[2047:1536]`` (``u_part3``)        513
-South   7.116 to 151.500      M5          ``enq_out_valid[2]``, ``enq_out_data[1535:1024]`` (``u_part2``)      513
-South   7.056 to 151.440      M7          ``enq_out_valid[0]``, ``enq_out_data[511:0]`` (``u_part0``)          513
-South   164.268 to 172.908    M5          ``scan_in`` and ``scan_out`` of chains 0 to 3 and 8 to 11            16
-South   173.484 to 200.556    M5          steering lanes 0 and 2                                               48
-South   201.132 to 216.684    M5          ``deq_valid``, ``deq_ready``, ``deq_flow``                           28
-South   217.260               M5          ``scan_en``                                                          1
-South   217.836 to 244.908    M5          steering lanes 1 and 3                                               48
-South   245.484 to 254.124    M5          ``scan_in`` and ``scan_out`` of chains 4 to 7 and 12 to 15           16
-South   266.892 to 411.276    M5          ``enq_out_valid[3]``, ``enq_out_data[2047:1536]`` (``u_part3``)      513
-South   266.832 to 411.216    M7          ``enq_out_valid[1]``, ``enq_out_data[1023:512]`` (``u_part1``)       513
+North   7.068 to 151.452      M5          ``enq_in_valid[0]``, ``enq_in_data[511:0]`` (``u_part0``)            513
+North   6.992 to 151.376      M7          ``enq_in_valid[2]``, ``enq_in_data[1535:1024]`` (``u_part2``)        513
+North   162.684 to 179.856    M5, M7      ``s_axi_*`` and ``axi_clk``                                          108
+North   178.236 to 253.116    M5, M7      ``desc_valid``, ``desc_ready`` and ``desc_data`` by lane, 0 to 3     520
+North   215.632, 215.676      M7, M5      ``rst_n``, ``clk``, between lanes 1 and 2                            2
+North   249.936 to 253.980    M5, M7      ``tck``, ``trst_n``, ``tms``, ``tdi``, ``tdo``                       5
+North   265.212 to 409.596    M5          ``enq_in_valid[1]``, ``enq_in_data[1023:512]`` (``u_part1``)         513
+North   265.168 to 409.552    M7          ``enq_in_valid[3]``, ``enq_in_data[2047:1536]`` (``u_part3``)        513
+South   7.068 to 151.452      M5          ``enq_out_valid[2]``, ``enq_out_data[1535:1024]`` (``u_part2``)      513
+South   6.992 to 151.376      M7          ``enq_out_valid[0]``, ``enq_out_data[511:0]`` (``u_part0``)          513
+South   163.404 to 172.044    M5          ``scan_in`` and ``scan_out`` of chains 0 to 3 and 8 to 11            16
+South   172.620 to 199.692    M5          steering lanes 0 and 2                                               48
+South   200.268 to 215.820    M5          ``deq_valid``, ``deq_ready``, ``deq_flow``                           28
+South   216.396               M5          ``scan_en``                                                          1
+South   216.972 to 244.044    M5          steering lanes 1 and 3                                               48
+South   244.620 to 253.260    M5          ``scan_in`` and ``scan_out`` of chains 4 to 7 and 12 to 15           16
+South   265.212 to 409.596    M5          ``enq_out_valid[3]``, ``enq_out_data[2047:1536]`` (``u_part3``)      513
+South   265.168 to 409.552    M7          ``enq_out_valid[1]``, ``enq_out_data[1023:512]`` (``u_part1``)       513
 ======  ====================  ==========  ===================================================================  =====
 
 The spine's north pins alternate between M5 and M7 in the order of the table, so neighbouring groups
@@ -115,15 +116,15 @@ west edge of ``u_part0`` and ``u_part2`` faces east because of their mirroring.
 =====  =====  ====================  ==================================================================  ====
 Edge   Layer  Range (um)            Ports, in order                                                     Pins
 =====  =====  ====================  ==================================================================  ====
-West   M4     y = 70.572 to 8.892   north to south: updates of lanes 0 to 3, ``upd_epoch``,             258
+West   M4     y = 70.284 to 8.604   north to south: updates of lanes 0 to 3, ``upd_epoch``,             258
                                     ``clk``, ``rst_n``, results of lanes 0 to 3, thresholds,
                                     drop counter, status and BIST, ``test_mode``, scan
-North  M5     x = 7.260 to 151.644  ``enq_in_data[255:0]``, ``enq_in_valid``, ``enq_in_data[511:256]``  513
-South  M5     x = 7.260 to 151.644  ``enq_out`` bit b on the same track as ``enq_in`` bit b             513
+North  M5     x = 6.444 to 150.828  ``enq_in_data[255:0]``, ``enq_in_valid``, ``enq_in_data[511:256]``  513
+South  M5     x = 6.444 to 150.828  ``enq_out`` bit b on the same track as ``enq_in`` bit b             513
 =====  =====  ====================  ==================================================================  ====
 
 An M4 pin is 0.084 x 0.024 um. The partition's supply pins are 14 VDD and 14 VSS stripes on M6, 0.288 um wide,
-across the core from x = 2.16 to 156.6 um on a 5.4 um pitch.
+across the core from x = 2.16 to 155.52 um on a 5.4 um pitch.
 
 Power
 =====
@@ -141,59 +142,60 @@ M3         up         0.09         0.072          2.7         VSS 0.300, VDD 0.4
 M5         up         0.12         0.072          2.7         on the flow-state macros           macros
 M6         across     0.288        0.096          2.7         VSS 0.513, VDD 0.897               spine, strips,
                                                                                                  channel
-M7         up         0.544        0.192          5.4         VSS 3.628, VDD 4.364               whole die
+M7         up         0.544        0.192          5.4         VSS 2.764, VDD 3.500               whole die
 M8         across     2.0          1.0            6.0         VSS 1.000, VDD 4.000               whole die
 M9         up         2.0          1.0            6.0         VSS 1.000, VDD 4.000               whole die
 =========  =========  ===========  =============  ==========  =================================  ================
 
-M7 joins the partitions' M6 supply pins. Its pairs stand 0.15 and 0.59 um from each partition's centre line,
-where the partition's current enters (runs/top_closure.rst). In the routed DEF the ``VDD`` and ``VSS`` pin
-shapes lie where the straps meet the die edge. The grid is designed to be fed from above through bumps on the
-M9 straps.
+M7 joins the partitions' M6 supply pins. Over each partition one pair straddles the partition's centre line,
+where the partition's current enters. Its straps stand 0.044 and 0.692 um from that line, with VDD the nearer in
+the left column and VSS in the right ("Euclase-EFD specification", section "Floorplan"). In the routed DEF the
+``VDD`` and ``VSS`` pin shapes lie where the straps meet the die edge. The grid is designed to be fed from above
+through bumps on the M9 straps.
 
 Bumps and feed areas
 --------------------
 
 The grid assumes bumps on a 50 um pitch in eight columns and four rows centred on the die, 16 for VDD and 16
 for VSS, alternating as on a chessboard. Site (i, j), with i = 0 to 7 and j = 0 to 3, lies at
-x = 34.304 + 50i um and y = 17.070 + 50j um and carries VDD when i + j is even. Eight columns rather than the
+x = 33.332 + 50i um and y = 16.530 + 50j um and carries VDD when i + j is even. Eight columns rather than the
 nine that fit put a column within 5 um of each partition's centre line.
 
 Each bump is modelled as a feed area over a whole 16 um pad. Sign-off feeds each net at the points listed in
-signoff/efd_top_bumps.toml, 168 for each net, every 4 um along each M9 strap of that net under a pad. The file
-is generated by flow/efd_top/ir_drop.tcl from the placed top. The pad size is an assumption of the analysis
-(runs/top_place.rst). The IR figures below hold for bumps at these sites over each copy, and a different bump
-map needs the analysis to be run again.
+signoff/efd_top_bumps.toml, 176 for VDD and 168 for VSS, every 4 um along each M9 strap of that net under a pad.
+The file is generated by flow/efd_top/ir_drop.tcl from the placed top. The pad size is an assumption of the
+analysis (runs/top_place.rst). The IR figures below hold for bumps at these sites over each copy, and a different
+bump map needs the analysis to be run again.
 
 Power and IR drop
 -----------------
 
-=========================================  ===========================  ===================================================
+=========================================  ===========================  ========================================================
 Load                                       Power                        Run
-=========================================  ===========================  ===================================================
-``efd_part``, the bench's workload         32.4 mW                      release run, commit 8f2c812 (runs/release_1_0.rst)
-``efd_top`` with its partitions, the       180.3 mW, of which 146.8 mW  release run, commit 8f2c812
+=========================================  ===========================  ========================================================
+``efd_part``, the bench's workload         29.2 mW                      whole sign-off run of release 1.1 (runs/release_1_1.rst)
+``efd_top`` with its partitions, the       164.8 mW, of which 134.0 mW  whole sign-off run of release 1.1
 bench's workload                           in partitions and macros
-``efd_part``, peak workload                42.7 mW                      ``make checks`` (ir-report), commit 8f2c812
-``efd_top`` with its partitions, peak      203.8 mW                     same
+``efd_part``, peak workload                43.5 mW                      ``make checks`` (ir-report), release 1.1
+``efd_top`` with its partitions, peak      204.2 mW                     same
 workload
-``efd_top`` at 1.25 times peak             254.8 mW, 364 mA at 0.70 V   1.25 times the row above
-=========================================  ===========================  ===================================================
+``efd_top`` at 1.25 times peak             255.3 mW, 365 mA at 0.70 V   1.25 times the row above
+=========================================  ===========================  ========================================================
 
 The bench's workload is the +test=workload run of the testbench (3,840 ns at the typical corner, mode func).
 The peak figures use the specification's activity estimate, with data inputs toggling half the cycles. The chip
-carries two copies, so its load is twice each figure. The top's peak counts four partitions at 42.7 mW, eight
-flow-state macros at 2 mW and 17.0 mW of its own cells.
+carries two copies, so its load is twice each figure. The top's peak counts four partitions at 43.5 mW, eight
+flow-state macros at 2 mW and 14.2 mW of its own cells.
 
-=========================================  ==============================  =======  ======================================
+=========================================  ==============================  =======  =========================================
 Drop                                       Value                           Limit    Run
-=========================================  ==============================  =======  ======================================
-``efd_part``, the bench's workload         0.145% VDD, 0.161% VSS          0.4%     release run, 8f2c812
-``efd_top``, the bench's workload          1.22% VDD, 1.27% VSS            2.0%     release run, 8f2c812
-``efd_part``, 1.25 times peak              0.264% VDD, 0.293% VSS          0.5%     ``make checks`` (ir-report), 8f2c812
-``efd_top``, 1.25 times peak               1.102% VDD, 0.996% VSS          2.5%     same
-Both levels, 1.25 times peak               1.366% VDD, 1.289% VSS          3.0%     same
-=========================================  ==============================  =======  ======================================
+=========================================  ==============================  =======  =========================================
+``efd_part``, the bench's workload         0.197% VDD, 0.190% VSS          0.4%     whole sign-off run of release 1.1
+``efd_top``, the bench's workload          1.03% VDD, 1.02% VSS            2.0%     whole sign-off run of release 1.1
+``efd_part``, 1.25 times peak              0.321% VDD, 0.371% VSS          0.5%     ``make checks`` (ir-report), release 1.1
+``efd_top``, 1.25 times peak               1.100% VDD, 1.052% VSS          2.5%     same
+Both levels, 1.25 times peak               1.421% VDD, 1.423% VSS          3.0%     same
+=========================================  ==============================  =======  =========================================
 
 The limits at 1.25 times peak are each level's share of the drop at peak (0.4% and 2.0%) times 1.25. The drop
 is measured from the bump feed areas, so the chip's own drop from its supply to the bumps adds to these
@@ -216,27 +218,27 @@ The constraints declare ``axi_clk`` as a clock generated from the ``clk`` pin, s
 domains is timed as synchronous with the pins' edges coincident. Skew between the two pins was not allowed
 for in sign-off, and the crossing paths' own slack is not reported apart from the rest. The AXI4-Lite master
 must run on ``axi_clk``. Skew up to the top's worst hold slack over all paths cannot make a path between the
-domains fail, and larger skew was not analysed. That slack is 7.5 ps, with setup at +40.4 ps (release
-candidate run, commit 8f2c812).
+domains fail, and larger skew was not analysed. That slack is 6.9 ps, with setup at +30.0 ps (whole sign-off
+run of release 1.1).
 
 Insertion delay
 ---------------
 
-The insertion delays below are measured from each level's clock pins, with the driving cell that the
-constraints set on them, and come from build/efd_top/clock_report.txt and build/efd_part/clock_report.txt. The
-make targets ``efd_top-clock-report`` and ``efd_part-clock-report`` write them, and ``make signoff`` runs both at
-its end. The figures are from the layouts of the release run, commit 8f2c812 (runs/release_1_0.rst). Each
-corner gives the minimum, mean and maximum over the registers, and the spread (maximum less minimum) is listed
-for the slow, typical and fast corners in turn.
+The insertion delays below are measured from each level's clock pins, with the driving cell that the constraints
+set on them, and come from build/efd_top/clock_report.txt and build/efd_part/clock_report.txt. The make targets
+``efd_top-clock-report`` and ``efd_part-clock-report`` write them, and ``make signoff`` runs both at its end. The
+figures are from the layouts of the release run of release 1.1, commit 6d0ec59 (runs/release_1_1.rst).
+Each corner gives the minimum, mean and maximum over the registers, and the spread (maximum less minimum) is
+listed for the slow, typical and fast corners in turn.
 
 ===================================  ===================  ===================  ===================  ================
 Sinks                                Slow (ps)            Typical (ps)         Fast (ps)            Spread (ps)
 ===================================  ===================  ===================  ===================  ================
-``efd_top``, ``clk`` registers       307.7, 327.4, 358.5  229.0, 240.8, 262.5  184.8, 192.2, 208.9  50.9, 33.4, 24.1
-``efd_top``, ``axi_clk`` registers   318.1, 320.0, 321.3  233.7, 235.3, 236.7  184.4, 185.9, 187.5  3.2, 3.0, 3.1
-``efd_top``, ``tck`` registers       152.4, 156.0, 159.4  114.1, 118.8, 123.1  92.9, 98.2, 102.2    7.0, 9.0, 9.3
-``efd_part``, registers              158.4, 165.3, 170.6  119.0, 125.4, 131.9  97.2, 104.0, 111.1   12.3, 12.9, 13.9
-``efd_part``, macro clock pins       176.1 to 205.4       133.8 to 151.3       111.0 to 123.3
+``efd_top``, ``clk`` registers       304.9, 336.5, 371.1  227.6, 249.7, 275.6  183.3, 201.6, 222.1  66.2, 48.0, 38.8
+``efd_top``, ``axi_clk`` registers   345.4, 346.9, 348.0  253.9, 255.0, 256.0  200.3, 201.2, 202.2  2.6, 2.1, 1.9
+``efd_top``, ``tck`` registers       151.0, 152.3, 153.7  115.0, 116.1, 117.7  94.5, 95.6, 97.6     2.7, 2.7, 3.2
+``efd_part``, registers              152.3, 184.2, 205.7  113.7, 140.2, 155.1  91.8, 116.4, 127.1   53.4, 41.4, 35.3
+``efd_part``, macro clock pins       190.1 to 202.9       145.0 to 153.4       119.5 to 126.2
 ===================================  ===================  ===================  ===================  ================
 
 The top's tree reaches each partition's ``clk`` pin about one partition insertion delay earlier than its own
@@ -246,19 +248,21 @@ arrivals at the partitions' ``clk`` pins.
 ==========================  ==========  =============  ==========
 Pin                         Slow (ps)   Typical (ps)   Fast (ps)
 ==========================  ==========  =============  ==========
-``u_part0/clk``             148.4       112.8          92.6
-``u_part1/clk``             167.8       125.1          100.7
-``u_part2/clk``             158.6       120.5          98.8
-``u_part3/clk``             148.8       111.9          91.0
+``u_part0/clk``             164.8       123.6          100.2
+``u_part1/clk``             178.6       133.1          107.1
+``u_part2/clk``             181.2       136.4          110.8
+``u_part3/clk``             185.1       138.4          111.7
 ==========================  ==========  =============  ==========
 
 With the partition's own mean insertion delay added, the mean arrival at a partition's registers lies between
-13.7 ps before the top's mean (``u_part0``, slow corner) and 12.5 ps after it (``u_part1``, fast corner).
+12.5 ps (``u_part0``, slow corner) and 32.8 ps (``u_part3``, slow corner) after the top's mean. Every partition's
+registers are therefore clocked later than the top's. Flat timing covers the paths across the boundary (see
+"Partition budgets").
 
-On paths from ``clk`` to ``axi_clk`` registers the capturing registers are clocked 4.4 ps earlier than the
-launching ones at the slow corner, 4.3 ps earlier at the typical corner and 6.0 ps earlier at the fast corner.
-From ``axi_clk`` to ``clk`` they are clocked at the same time at the slow corner, 1.1 ps later at the typical
-corner and 3.8 ps later at the fast corner. Both lie within the 30 ps that the specification sets.
+On paths from ``clk`` to ``axi_clk`` registers the capturing registers are clocked 15.2 ps later than the
+launching ones at the slow corner, 7.6 ps later at the typical corner and 0.8 ps later at the fast corner. From
+``axi_clk`` to ``clk`` they are clocked 15.0 ps earlier at the slow corner, 7.5 ps earlier at the typical corner
+and 0.7 ps earlier at the fast corner. Both lie within the 30 ps that the specification sets.
 
 Budgets and the mean clock arrival
 ----------------------------------
@@ -266,12 +270,12 @@ Budgets and the mean clock arrival
 A port budget is the delay outside the block, counted from the mean clock arrival at the block's registers.
 The constraints take that reference from the sign-off command's helper (``at_mean_arrival``). Before the
 clock tree it is the ideal clock. Once the tree is built it refers every input and output delay to the mean
-arrival at the registers of that clock, at each corner. At the top the mean arrival of ``clk`` is 327.4 ps
-after the pin edge at the slow corner, 240.8 ps at the typical corner and 192.2 ps at the fast corner (clock
-report above). Sign-off's timer reads 328.0 ps at the slow corner on the same layout (release run, commit
-8f2c812).
+arrival at the registers of that clock, at each corner. At the top the mean arrival of ``clk`` is 336.5 ps
+after the pin edge at the slow corner, 249.7 ps at the typical corner and 201.6 ps at the fast corner (clock
+report above). Sign-off's timer reads 337.6 ps at the slow corner on the same layout (whole sign-off run of
+release 1.1).
 
-An input with a budget of 330 ps must therefore be valid no later than 330 ps after the mean arrival, 657 ps
+An input with a budget of 330 ps must therefore be valid no later than 330 ps after the mean arrival, 666.5 ps
 after the ``clk`` edge at the pin at the slow corner. Every minimum budget is 0, so an input must not change
 before the mean arrival, and an output is guaranteed not to change before it. The budgets hold as given when
 the chip's tree clocks the chip's own registers at the block's mean arrival, that is, when it reaches the
@@ -345,11 +349,12 @@ Scan          ``scan_en``                                                      h
 The partition table of "Euclase-EFD interface", derived in "Euclase-EFD specification, Clock trees and
 partition budgets", gives other values for several of these ports (``cfg_*`` 500, ``res_*`` 550, status 450,
 ``enq_in_*`` 450, ``enq_out_*`` 495 and ``scan_out`` 4,000). The partition was signed off with the values
-above in the release run, commit 8f2c812, with +22.5 ps of setup and +9.0 ps of hold. Its mean clock arrival
-there is 164.0 ps at the slow corner and 103.7 ps at the fast corner, and its port registers lie within 6.4 ps
-of it. Flat timing of both routed netlists with each copy's parasitics passes in every mode with +16.9 ps of
-setup and +5.6 ps of hold, so the difference does not reach the top's ports (``make checks``, flat-timing,
-commit 8f2c812).
+above in the whole sign-off run of release 1.1, with +31.4 ps of setup and +2.5 ps of hold. Its mean clock
+arrival there is 183.6 ps at the slow corner and 116.7 ps at the fast corner, and its port registers lie within
+31.0 ps of it. The earliest of them are in the first enqueue stage, which is clocked early on purpose
+(runs/part_cells.rst). Flat timing of both routed netlists with each copy's parasitics passes in every mode with
++26.0 ps of setup and +4.4 ps of hold, so the difference does not reach the top's ports (``make checks``,
+flat-timing, release 1.1).
 
 Resets and start-up
 ===================
@@ -379,8 +384,8 @@ state is unknown, and test mode could open every clock gate and bypass the reset
 ``trst_n`` low in mission mode keeps the TAP in Test-Logic-Reset with test mode and the BIST run bit clear.
 The enqueue bus has no reset, and ``enq_out_valid`` becomes known two ``clk`` edges after ``enq_in_valid`` is.
 The four-state check shows no control output unknown after this sequence, on the RTL, the synthesized top
-and the routed netlists of both levels (``make checks``, xcheck, xcheck-netlist and xcheck-final, commit
-8f2c812).
+and the routed netlists of both levels (``make checks``, xcheck, xcheck-netlist and xcheck-final, release
+1.1).
 
 The zero sweep also runs when a BIST run ends or is aborted by a TAP reset, and a flow clear sweeps the
 flow-state table alone after a wait of 32 cycles. No port accepts a transfer during a sweep.
@@ -435,18 +440,26 @@ Scan
 
 A scan chain of ``efd_top`` runs from ``scan_in[i]`` through a top segment and a lockup latch into chain i mod 4
 of partition i div 4, and leaves that partition through a second lockup latch to ``scan_out[i]``. The figures
-are from the routed netlists (``make checks``, scan-part and scan-top, commit 8f2c812).
+are from the routed netlists (``make checks``, scan-part and scan-top, release 1.1).
 
 ==========  ======  ==================================================  ===============  =========================
 Level       Chains  Length (flops)                                      Lockup latches   Inversion
 ==========  ======  ==================================================  ===============  =========================
-efd_part    4       1,350, 1,349, 1,349, 1,349 (0.074% apart)           4                chains 1 to 3 invert
-efd_top     16      1,755 each, a top segment of 405 or 406 and one     71 at the top    every chain inverts
-                    partition chain (0% apart)
+efd_part    4       1,351, 1,350, 1,350, 1,350 (0.074% apart)           4                chain 0 inverts
+efd_top     16      1,756, or 1,757 in chain 4, a top segment of 405    68 at the top    chain 4 inverts
+                    or 406 and one partition chain (0.057% apart)
 ==========  ======  ==================================================  ===============  =========================
 
-An inverting chain delivers at ``scan_out`` the complement of the bit loaded at ``scan_in``. A load of 1,755
-bits takes 17.55 us at the 100 MHz shift clock. For scan:
+Every scan flop passes its scan input to its output inverted, so a chain with an odd number of flops inverts, and
+an inverting chain delivers at ``scan_out`` the complement of the bit loaded at ``scan_in``. Some registers also
+store the complement of the value that the RTL gives them (runs/register_polarity.rst). They are the south
+enqueue stage of each partition (``u_enq_south``, which keeps its register names) and the registers whose names
+end in ``_n`` at both levels, such as ``s3_value_n`` in the banks and ``steer_valid_n`` at the top. Shifted data
+is therefore inverted, against the RTL's values, between such a register and a neighbour on the chain that stores
+the true value. A pattern made from the routed netlist takes the flops as they are, but one written or read in
+terms of the RTL's registers must complement the bits of these flops.
+
+A load of the longest chain, 1,757 bits, takes 17.57 us at the 100 MHz shift clock. For scan:
 
 1. With ``trst_n`` high, load ``TEST_MODE`` with 1 through the TAP. Test mode reaches ``clk`` through a
    two-flop synchronizer, so ``clk`` must run for two edges before the first pattern.
@@ -478,7 +491,7 @@ flow-state macros. All five are started and read through the TAP:
 A complete run shows a count of 770 ``clk`` cycles, against the specification's 20,000. At 1.2 GHz that is
 0.64 us, about 32 ``tck`` cycles. The testbench reads the status every 400 ``clk`` cycles. A TAP reset aborts a
 run and is followed by the sweep. The registers, counters and epoch are kept through BIST. All 32 macros pass
-on the routed netlists of both levels (``make checks``, bist-netlist, commit 8f2c812).
+on the routed netlists of both levels (``make checks``, bist-netlist, release 1.1).
 
 Hand-off views
 ==============
@@ -515,16 +528,16 @@ These figures rest on estimates:
   out.
 - The project's IR figures at 1.25 times peak use the specification's activity estimate, spread each
   partition's current over its cells and take the extraction rules' resistances for M8 and M9 rather than
-  sign-off's. They read lower than sign-off's drop at the bench's workload and do not stand in for it.
+  sign-off's. They read above sign-off's drop at the bench's workload at both levels, but do not stand in
+  for it.
 - The bump sites and the 16 um pad are the analysis's assumptions, not the chip's bump map.
 
 These items were not checked:
 
 - The sign-off command runs the DRC deck on a sample of windows, and markers in the rules that stock blocks
-  also break are not judged. In the release run, commit 8f2c812, the partition's deck covered 36 of its 128
-  windows and left 36,046 such markers.
-  The top's deck in the release run covers 160 of the die's 798 windows, the command's default.
-  That run left 350,159 such markers at the top.
+  also break are not judged. In the whole sign-off run of release 1.1 the partition's deck covered 36 of its
+  128 windows and left 35,591 such markers, and the top's covered 160 of the die's 798 windows, the command's
+  default, and left 350,864 such markers.
 - The register-file macro has no layout in the kit. The GDS holds it as an empty cell, and DRC and LVS took it
   as its LEF pins.
 - The kit has no antenna rules, so antennas were not checked.

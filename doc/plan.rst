@@ -127,6 +127,11 @@ levels then hold 176,113 placed cells, against 137,300 from trial synthesis and 
 (runs, "Cells added at the top"). The top's figure before the router's crosstalk buffering and hold padding
 were turned off was 64,162.
 
+Release 1.1 brings the partition to 23,315 cells after synthesis and 28,320 placed, and the top to 34,134 and
+47,152, or 160,232 placed cells over all levels (runs, "Release 1.1"). Register polarity written in the RTL,
+hold repair only where it misses and with the kit's delay cells, and the removal of the top's series buffers
+made most of the difference.
+
 Request queue
 -------------
 

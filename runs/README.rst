@@ -29,6 +29,8 @@ partition, gated       sign-off   +25.4       0            +1.3       not read  
 top, gated, ECO 3 ps   sign-off   +30.6       0            -5.8       not read  -      6,708          area_power
 top, release 1.1 try   sign-off   +30.7       0            +1.9       not read  0      6,729          release_1_1
 top, branches trimmed  sign-off   +27.8       0            +3.8       not read  0      6,754          release_1_1
+partition, hold cells  sign-off   +31.4       0            +2.5       not read  0      4,221          release_1_1
+top, hold cells        sign-off   +30.0       0            +6.9       not read  0      6,479          release_1_1
 =====================  =========  ==========  ===========  =========  ========  =====  =============  ==========
 
 The rows from "partition, hold fixed" on come from sign-off runs limited to some checks (``--only``), in

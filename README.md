@@ -14,55 +14,71 @@ The specification is doc/plan.rst, the ports and registers are in doc/interface.
 doc/design_review.rst. The RTL is frozen (doc/plan.rst, "RTL freeze").
 Chip integration of the hardened top is described in doc/integration.rst.
 
-## Toward release 1.1
+## Release 1.1
 
-Release 1.1 is the same function in smaller outlines, with fewer cells and less power. It is not yet released.
-The first release run, of commit 366484e, gave SIGNOFF PASS for the partition and failed the top on the port
-registers' clock arrival (43.5 ps from the mean against 41.65 ps) and on one recorded count. Commit 5a9901d
-fixes the clock (runs/release_1_1.rst). On its layouts, whole sign-off runs gave SIGNOFF PASS for `efd_part`
-and for `efd_top` without the release bars, the top's run renewed the recorded figures (commit eaee81c), and
-the project's checks passed. The figures below come from those runs. The release run from a clean checkout has
-not been made on them.
+Release 1.1 is commit 6d0ec59: the same function as release 1.0 in smaller outlines, with fewer cells and less
+power. From a clean checkout with an empty build folder, one call of `make signoff SIGNOFF_FLAGS=--release`
+built both levels to GDS and gave SIGNOFF PASS for `efd_part` and for `efd_top` in all four modes, the project's
+own checks passed, and `make handoff` passed its read-back and pin checks (runs/release_1_1.rst). The figures
+below come from that run, whose layouts and figures equal those of the whole runs that renewed the record in
+9907d16. Two targets of this release are missed and stand in signoff/pending: the cell count and the partition's
+utilization. The work behind the release is in runs/area_power.rst and runs/release_1_1.rst.
 
-| Figure | Release 1.0 | Now | Aim |
-|---|---|---|---|
-| Placed cells, all levels | 176,113 | 166,412 (partition 29,063, top 50,160) | 160,000 at most |
-| Partition die, utilization | 12,602 um2, 53.1% | 12,431 um2, 52.8% | smaller, at 53% |
-| Top die | 77,082 um2 | 76,275 um2, channel 11.88 um | smaller |
-| Power, the bench's workload, all levels | 180.3 mW | 167.4 mW | lower |
-| Power less macros, all levels | 111.9 mW | 98.9 mW (partition 16.79, top 31.79) | 106 mW at most |
-| Partition setup, hold | +22.5, +9.0 ps | +25.4, +1.3 ps | 0 ps |
-| Top setup, hold | +40.4, +7.5 ps | +27.8, +3.8 ps | 0 ps |
-| Port registers from the mean, partition and top | 6.4, 19.3 ps | 30.9, 36.2 ps | 41.65 ps |
-| Top static IR drop, bench's workload | 1.27% | 1.04% | 2% |
-| Flat timing, setup and hold | +16.9, +5.6 ps | +17.9, +4.3 ps | met |
+| Figure | Aim | Release 1.0 | Release 1.1 | Run |
+|---|---|---|---|---|
+| Placed cells, all levels | 160,000 at most | 176,113 | 160,232 (partition 28,320, top 47,152), open | release run, make checks (slvt-share) |
+| Partition die, utilization | smaller, 53% | 12,602 um2, 53.13% | 12,431 um2, 52.15%, open | release run, sign-off |
+| Top die, channel between partitions | smaller, 12 um at most | 77,082 um2, 11.34 um | 76,275 um2, 11.88 um | release run, sign-off and top DEF |
+| Power, the bench's workload, all levels | lower | 180.3 mW | 164.8 mW | release run, sign-off |
+| Power less sign-off's macro power | 106 mW at most | 111.9 mW | 96.4 mW (partition 16.39, top 30.81) | release run, sign-off |
+| Core clock, slow corner, every mode | 833 ps | partition +22.5 ps, top +40.4 ps | partition +31.4 ps, top +30.0 ps | release run, sign-off |
+| Hold, every corner and mode, 8 ps uncertainty | 0 ps | partition +9.0 ps, top +7.5 ps | partition +2.5 ps, top +6.9 ps | release run, sign-off |
+| Flat timing across the hierarchy, every mode | met | setup +16.9 ps, hold +5.6 ps | setup +26.0 ps, hold +4.4 ps | release run, make checks (flat-timing) |
+| Port registers from the mean clock arrival | 41.65 ps | partition 6.4, top 19.3 ps | partition 31.0, top 30.7 ps | release run, sign-off |
+| Static IR drop, the bench's workload | 0.4% partition, 2% top | 0.16%, 1.27% | 0.20%, 1.03% | release run, sign-off |
+| Static IR drop at 1.25 times peak, both levels | 3% | 1.37% VDD, 1.29% VSS | 1.42% VDD, 1.42% VSS | release run, make checks (ir-report) |
+| SLVT share | 32% of cells | 10.0% partition, 12.3% all levels | 16.6% partition, 19.0% all levels | release run, make checks (slvt-share) |
+| Scan chain lengths | within 2% | 0.07%, 0% | partition 4 chains of 1,350 to 1,351 (0.074%), top 16 of 1,756 to 1,757 (0.057%) | release run, make checks |
+| BIST on the routed netlists | under 20,000 cycles | 770, 32 of 32 | 770, 32 of 32 | release run, make checks |
+| Sustained rate, decision latency | 4 a cycle, 15 cycles | 4.000, 14 | 4.000, 14 | release run, sign-off bench |
+| Coverage of lines and branches | 90% | partition 98.7, 97.1%; top 99.1, 94.6% | partition 98.7, 98.2%; top 99.1, 95.1% | release run, sign-off |
+| Mutants caught | 26 of 30, 14 of 20 | partition 28, 19; top 29, 19 | partition 26, 17; top 27, 18 | release run, sign-off |
+| Sign-off, both levels, release bars | SIGNOFF PASS | PASS, PASS | PASS, PASS | release run |
 
-Done: the register polarity is written in the RTL so that no inverter stands between a flop and the next flop
-or a port (runs/register_polarity.rst); hold is repaired before routing only where it misses, with the margin
-added in the ECO on extracted wires, at both levels (runs/part_cells.rst); the top's enqueue port buffers have
-no repair buffers in series, and its descriptor capture registers are clocked about 24 ps early
-(runs/top_waste.rst, runs/release_1_1.rst); clock gates cover 49.5% of a partition's flops (runs/power.rst);
-the outlines are sized for the new cell area and were reviewed (doc/design_review.rst, "Review of the smaller
-outlines").
+Changes from release 1.0: the register polarity is written in the RTL so that no inverter stands between a flop
+and the next flop or a port (runs/register_polarity.rst); hold is repaired before routing only where it
+misses, with the margin added in the ECO on extracted wires (runs/part_cells.rst); hold repair uses the kit's
+delay cells, which the platform bars for every other repair (flow/scripts/hold_cells.tcl,
+runs/release_1_1.rst); the top's enqueue port buffers have no repair buffers in series, and its descriptor
+capture registers are clocked about 24 ps early (runs/top_waste.rst); clock gates cover 49.5% of a partition's
+flops (runs/power.rst); and the outlines were sized for the cell area of the layouts before the hold-cell change
+and reviewed (doc/design_review.rst, "Review of the smaller outlines").
 
-Open:
+### Open weaknesses of release 1.1
 
-- The release run from a clean checkout of the commit that holds these records, and `make handoff` on it.
-- The cell count misses its aim by about 6,400. A second attempt, the partition's minimum input budgets
-  derived from the top, gave 164,919 in a build of its own with slack and flat timing passing, and is not in
-  these layouts; a third attempt has not been made (runs/release_1_1.rst, "Cells").
-- Hold margins are thin: +1.3 ps in the partition and +3.8 ps at the top at sign-off, against +9.0 and
-  +7.5 ps in 1.0. The top's port registers stand 36.2 ps from the mean, 5.4 ps inside the bar.
-- The partition's rtl check rests 40 of its 17,648 compare points on 20,000 random cycles, not a full proof,
-  and its DRC deck ran on 36 of the die's 128 windows.
-- CI (`make -k -j 3 ci`) passed from an empty build folder and HOME on commit 2614eba in about 21 minutes,
-  over its 20-minute aim: the top's bench, coverage and mutants took 1,299 s, since the bench's runs are longer
-  with the clock gates.
-- Surviving mutants of the last runs (partition 26/30 and 17/20, top 27/30 and 18/20, within the bars):
-  partition 13, 15, 22, 29, 93, 98 and 107, top 5, 7, 14, 102 and 110, each listed with what it changes in
-  runs/power.rst. The bench is locked, so they have no better test. Partition 22 is a real fault in one bank's
-  epoch copy that the bench misses, because it loses only counts written in the first 16 edges of an epoch.
+- Placed cells over all levels are 160,232, 232 over the aim, after three attempts (signoff/pending,
+  runs/release_1_1.rst, "Cells"). Synthesis gives 127,500 of them and port buffers, clock trees and tie cells
+  about 10,200 more.
+- The partition stands at 52.15% utilization, not 53%. Its outline of 292 rows was sized before the hold-cell
+  change lowered its cell area by 1.9%, and 290 rows would give 53%. Resizing it changes the top's outline and
+  spine, and was not done (signoff/pending).
+- Hold margins are thin: +2.5 ps in the partition and +6.9 ps at the top at sign-off, +4.4 ps in flat timing.
+  The partitions' registers are clocked 12.5 to 32.8 ps after the top's mean clock arrival at the slow corner,
+  where the plan has both sides of the boundary clocked together. Flat timing passes with that offset
+  (doc/integration.rst).
+- The SLVT share rose from 11.6% to 16.6% in the partition with the hold-cell change, because setup repair
+  swapped more cells. Leakage is 5% of the partition's power less macros.
+- The rtl check rests 47 of the partition's 5,401 registers and 308 of the top's 6,678 on 64 random runs of
+  20,000 cycles, not on a proof. The DRC deck ran on 36 of the partition's 128 windows and 160 of the top's 798,
+  the command's default sample.
+- Surviving mutants, within the bars: partition 13, 15, 22, 29, 93, 98 and 107, top 5, 7, 14, 102 and 110, each
+  listed with what it changes in runs/power.rst. The bench is locked, so they have no better test. Partition 22
+  is a real fault in one bank's epoch copy that the bench misses.
+- CI (`make -k -j 3 ci`) last passed from an empty build folder and HOME on commit 2614eba in about 21 minutes,
+  over its 20-minute aim (runs/ci_time.rst). It has not been timed on this release.
 - The locked bench's runs take 46 s in all in sign-off's simulator, above the 40 s that it advises.
+- Paths through the register-file macro and every power and IR figure that includes it are estimates, since its
+  view is typical only.
 
 ## Release 1.0
 
@@ -163,8 +179,8 @@ on the RTL, the synthesized top and the routed netlists, scan shift through ever
 the BIST run on the routed netlists, the SLVT share, the IR report at 1.25 times peak, and flat timing of both
 routed netlists with each partition copy's parasitics in every mode at the slow and fast corners. It ends with
 both levels' clock reports and layout pictures. `SIGNOFF_FLAGS=--release` applies the release bars. From a
-clean checkout of the release commit it took 2 hours 18 minutes, of which the build to GDS took 9 minutes and the
-top's timing audits most of the rest.
+clean checkout of release 1.1's commit it took 70 minutes, of which the build to GDS took about 4 minutes and
+the top's timing audits most of the rest.
 
 `make handoff` writes the hand-off of both levels to build/handoff. The top's timing views are written, one
 corner a session as the partition's are, from sdc/efd_top_views.sdc, which reads the top's constraints without
