@@ -93,3 +93,9 @@ Notes
   failure mark left from an earlier run was not counted. With ``SIGNOFF=false`` as well, the lock target
   failed in the top make, the lanes still ran, and make exited with 2.
 - Each version was timed once, so the figures vary with the other work on the machine.
+
+Release 1.1
+-----------
+
+``.ci/run`` was run on commit bfb2688 in a new clone with an empty build folder and HOME, with no other work on
+the machine. It passed in 12 minutes 48 s (real), 59 minutes 27 s of user time.

@@ -74,8 +74,9 @@ and reviewed (doc/design_review.rst, "Review of the smaller outlines").
 - Surviving mutants, within the bars: partition 13, 15, 22, 29, 93, 98 and 107, top 5, 7, 14, 102 and 110, each
   listed with what it changes in runs/power.rst. The bench is locked, so they have no better test. Partition 22
   is a real fault in one bank's epoch copy that the bench misses.
-- CI (`make -k -j 3 ci`) last passed from an empty build folder and HOME on commit 2614eba in about 21 minutes,
-  over its 20-minute aim (runs/ci_time.rst). It has not been timed on this release.
+- CI (`make -k -j 3 ci`) passed from an empty build folder and HOME in a clean clone of bfb2688 in 12 minutes
+  48 s, within its 20-minute aim, on a machine with no other work. On commit 2614eba, with other work running, it
+  had taken about 21 minutes (runs/ci_time.rst), so its time depends on the machine's load.
 - The locked bench's runs take 46 s in all in sign-off's simulator, above the 40 s that it advises.
 - Paths through the register-file macro and every power and IR figure that includes it are estimates, since its
   view is typical only.
@@ -169,7 +170,8 @@ partition's placement takes the other 8, the full build's count, and after it th
 remaining checks take 4 each. Each step writes its own log in build/ci/logs and prints the end of it when it
 fails. The other steps still run, and `make ci` then fails. Without `-j 3` the same steps run one after another.
 
-From an empty build folder and an empty HOME, `.ci/run` passed in 17 minutes in a clean clone, against
+From an empty build folder and an empty HOME, `.ci/run` passed in 12 minutes 48 s in a clean clone of bfb2688
+with the machine otherwise idle. For release 1.0 it passed in 17 minutes, against
 36.5 minutes with the steps in sequence, on the same machine while other work was running on it
 (runs/ci_time.rst). The top's bench, coverage and mutants set the time.
 
