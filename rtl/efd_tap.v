@@ -83,7 +83,7 @@ module efd_tap (
       end else if (state == SHIFT_IR) begin
         ir_shift <= {tdi, ir_shift[3:1]};
       end
-      if (state == TEST_LOGIC_RESET) begin
+      if (state_next == TEST_LOGIC_RESET) begin
         instruction <= IDCODE;
       end else if (state == UPDATE_IR) begin
         instruction <= ir_shift;
@@ -120,12 +120,12 @@ module efd_tap (
     end
   end
 
-  // test mode and bist run bits
+  // test mode and bist run bits, cleared at the edge that enters test-logic-reset
   always @(posedge tck or negedge trst_n) begin
     if (!trst_n) begin
       test_mode <= 1'b0;
       bist_run <= 1'b0;
-    end else if (state == TEST_LOGIC_RESET) begin
+    end else if (state_next == TEST_LOGIC_RESET) begin
       test_mode <= 1'b0;
       bist_run <= 1'b0;
     end else if (state == UPDATE_DR) begin
