@@ -629,7 +629,8 @@ module efd_top (
     steer_tag_n <= ~line_tag[6];
   end
 
-  assign steer_valid = ~steer_valid_n;
+  // steer_valid falls with the core reset, as the ready outputs do, not at the next edge
+  assign steer_valid = {4{core_reset_n}} & ~steer_valid_n;
   assign steer_bulk = ~steer_bulk_n;
 
   generate
