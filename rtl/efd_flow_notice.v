@@ -13,6 +13,8 @@ module efd_flow_notice (
   input [55:0] stage_row,
   input [7:0] compute_valid,
   input [55:0] compute_row,
+  input [7:0] issue_valid,
+  input [55:0] issue_row,
   output [7:0] pending,
   output reg [55:0] pending_row,
   output reg [287:0] fold_count,
@@ -82,6 +84,7 @@ module efd_flow_notice (
   wire [15:0] take1 = place1 ? highest(~held) : 16'd0;
 
   wire [15:0] fold_now;
+  wire [15:0] issuing;
   reg [15:0] passed_over;
   reg [7:0] chosen;
   wire [15:0] starved;
@@ -99,6 +102,7 @@ module efd_flow_notice (
       assign hit0[item] = held[item] && flow[item] == arrival_flow0;
       assign hit1[item] = held[item] && flow[item] == arrival_flow1;
       assign fold_now[item] = held[item] && stage_valid[macro] && stage_row[7*macro +: 7] == row;
+      assign issuing[item] = issue_valid[macro] && issue_row[7*macro +: 7] == row;
       assign starved[item] = age[item][7];
       assign nearly_full[item] = held[item] && &count[item][8:3];
       assign hold_pulse[item] = held[item] && !fold_now[item] && age[item][7] && age[item][3:0] == 4'd0;
@@ -180,12 +184,57 @@ module efd_flow_notice (
   // choice for the next edge
   wire [15:0] choices [0:7];
 
+  // Starved entries issue oldest first. Entry i before entry j (i < j) is kept for every pair, set when j is
+  // taken and cleared when i is taken; at one edge, port 0's entry is the lower and counts as the older.
+  wire [15:0] taken_now = take0 | take1;
+  wire [255:0] ahead;
+
+  genvar first;
+  genvar second;
+  generate
+    for (first = 0; first < ENTRIES; first = first + 1) begin : g_order
+      assign ahead[17*first] = 1'b0;
+      for (second = first + 1; second < ENTRIES; second = second + 1) begin : g_pair
+        reg first_older;
+
+        always @(posedge clk) begin
+          if (taken_now[second]) begin
+            first_older <= 1'b1;
+          end else if (taken_now[first]) begin
+            first_older <= 1'b0;
+          end
+        end
+
+        assign ahead[16*first + second] = first_older;
+        assign ahead[16*second + first] = ~first_older;
+      end
+    end
+  endgenerate
+
+  // An entry whose row an op issues on now, or has in its stage now, is being applied already and is not
+  // chosen again: in a second gap of its lane, the choice is then another notice.
+  wire [15:0] urgent_all = held & ~fold_now & ~issuing & ~passed_over & starved;
+  wire [15:0] eldest;
+
+  generate
+    for (first = 0; first < ENTRIES; first = first + 1) begin : g_eldest
+      wire [15:0] rivals;
+
+      for (second = 0; second < ENTRIES; second = second + 1) begin : g_rival
+        assign rivals[second] = urgent_all[second] && ahead[16*second + first]
+                              && flow[second][11:9] == flow[first][11:9];
+      end
+
+      assign eldest[first] = urgent_all[first] && ~|rivals;
+    end
+  endgenerate
+
   genvar macro;
   generate
     for (macro = 0; macro < 8; macro = macro + 1) begin : g_issue
-      wire [15:0] candidate = held & ~passed_over & of_macro[macro];
+      wire [15:0] candidate = held & ~fold_now & ~issuing & ~passed_over & of_macro[macro];
       wire [15:0] urgent = candidate & starved;
-      wire [15:0] choice = lowest(|urgent ? urgent : candidate);
+      wire [15:0] choice = |urgent ? urgent & eldest : lowest(candidate);
       reg [6:0] row;
       integer index;
 
@@ -215,8 +264,8 @@ module efd_flow_notice (
     end
   endgenerate
 
-  // Whether the choice issues is known only late in the next cycle, so the next choice
-  // takes it as issued and passes over it once. A starved choice stays, to meet its gap.
+  // The next choice passes over a choice that is not starved once, so that the others take turns while
+  // decisions hold the macro. A starved choice stays until it issues, to meet its gap.
   always @(posedge clk) begin
     if (!rst_n || flush) begin
       passed_over <= 16'd0;

@@ -188,6 +188,8 @@ module efd_flow_table (
     .stage_row(stage_row),
     .compute_valid(compute_valid),
     .compute_row(compute_row),
+    .issue_valid(issue_valid),
+    .issue_row(issue_row),
     .pending(pending),
     .pending_row(pending_row),
     .fold_count(fold_count),
