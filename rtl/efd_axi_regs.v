@@ -92,13 +92,23 @@ module efd_axi_regs (
   reg [31:0] wdata_held;
   reg [3:0] wstrb_held;
 
-  // valid outputs fall as soon as the AXI reset is asserted, not at the next edge
-  assign s_axi_bvalid = axi_rst_n & bvalid_q;
-  assign s_axi_awready = axi_rst_n & awready_q;
-  assign s_axi_wready = axi_rst_n & wready_q;
+  // The channel's registers take the reset from one flop more, so that its assertion reaches the handshake,
+  // the request flag and the capture enables at one axi_clk edge, and a write is captured whole or not at all.
+  // The outputs fall as soon as the reset is asserted, not at the next edge.
+  reg axi_live;
 
-  wire aw_fire = s_axi_awvalid & s_axi_awready;
-  wire w_fire = s_axi_wvalid & s_axi_wready;
+  always @(posedge axi_clk) begin
+    axi_live <= axi_rst_n;
+  end
+
+  wire channel_ready = axi_rst_n & axi_live;
+
+  assign s_axi_bvalid = channel_ready & bvalid_q;
+  assign s_axi_awready = channel_ready & awready_q;
+  assign s_axi_wready = channel_ready & wready_q;
+
+  wire aw_fire = s_axi_awvalid & axi_live & awready_q;
+  wire w_fire = s_axi_wvalid & axi_live & wready_q;
   wire write_go = (aw_held | aw_fire) & (w_held | w_fire);
   wire [9:0] write_word_next = aw_held ? aw_word_held : s_axi_awaddr[11:2];
   wire bvalid_next = write_go | (bvalid_q & ~s_axi_bready);
@@ -112,7 +122,7 @@ module efd_axi_regs (
   reg [3:0] write_strobe;
 
   always @(posedge axi_clk) begin
-    if (!axi_rst_n) begin
+    if (!axi_live) begin
       awready_q <= 1'b1;
       wready_q <= 1'b1;
       aw_held <= 1'b0;
@@ -215,10 +225,10 @@ module efd_axi_regs (
   reg arready_q;
   reg [31:0] read_value;
 
-  assign s_axi_rvalid = axi_rst_n & rvalid_q;
-  assign s_axi_arready = axi_rst_n & arready_q;
+  assign s_axi_rvalid = channel_ready & rvalid_q;
+  assign s_axi_arready = channel_ready & arready_q;
 
-  wire ar_fire = s_axi_arvalid & s_axi_arready;
+  wire ar_fire = s_axi_arvalid & axi_live & arready_q;
   wire rvalid_next = ar_fire | (rvalid_q & ~s_axi_rready);
   wire [9:0] read_word = s_axi_araddr[11:2];
 
@@ -242,7 +252,7 @@ module efd_axi_regs (
 
   // the value is taken at the accepting edge, before a write accepted at the same edge lands
   always @(posedge axi_clk) begin
-    if (!axi_rst_n) begin
+    if (!axi_live) begin
       arready_q <= 1'b1;
       rvalid_q <= 1'b0;
     end else begin

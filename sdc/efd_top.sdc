@@ -160,7 +160,10 @@ if {$mode ne "shift" && [llength $chains]} {
 }
 
 # asynchronous resets
-# Each reset is released through a two-flop synchronizer, so only its delay to the first stages is bounded.
+# Each reset is released through a two-flop synchronizer. Its assertion also reaches the outputs that it clears
+# at once and the registers that take the synchronizer's output as a synchronous reset, so every path from the
+# port is bounded to one core cycle. The AXI channel's registers take the assertion from one flop more, at one
+# axi_clk edge, so a write reaches the clk side whole or not at all.
 # In test mode the synchronizers are bypassed and the tester changes the resets only between patterns.
 if {$mode in {func mbist}} {
   set reset_bound $core_period
