@@ -598,8 +598,12 @@ module efd_top (
     .read_data(table_bist_read_data)
   );
 
-  // bist status for the tap, static while it is read
+  // bist status for the tap
+  // The done bits are shown two edges after they are set, when the fail bits and the count are already final,
+  // so a capture that sees them set sees the whole result.
   wire [4:0] bist_done = {table_bist_done, part_bist_done};
+  reg [4:0] bist_done_delay;
+  reg [4:0] bist_done_shown;
   reg [15:0] bist_cycles;
 
   always @(posedge clk) begin
@@ -610,7 +614,17 @@ module efd_top (
     end
   end
 
-  assign bist_status = {bist_cycles, bist_done, table_bist_fail, part_bist_fail};
+  always @(posedge clk) begin
+    if (!core_reset_n || !bist_run) begin
+      bist_done_delay <= 5'd0;
+      bist_done_shown <= 5'd0;
+    end else begin
+      bist_done_delay <= bist_done;
+      bist_done_shown <= bist_done_delay;
+    end
+  end
+
+  assign bist_status = {bist_cycles, bist_done_shown, table_bist_fail, part_bist_fail};
 
   // edge 14: steering outputs, stored complemented so that the flops drive the ports directly
   reg [3:0] steer_valid_n;

@@ -175,8 +175,9 @@ set_max_delay -ignore_clock_latency -from [get_ports {rst_n s_axi_aresetn}] $res
 set_max_delay -ignore_clock_latency -from [get_ports trst_n] 5000
 
 # tap and core crossings
-# Test mode, the run bit and the bist status cross through two-flop synchronizers and are static when
-# sampled, so the crossings are bounded to one core cycle and hold is not checked.
+# Test mode, the run bit and the bist status cross through two-flop synchronizers. The bist fail bits and
+# cycle count are final two clk edges before the done bits show, and the bound of one core cycle keeps them
+# ahead of the done bits at every tck capture. Hold is not checked on these crossings.
 set_max_delay -ignore_clock_latency -from [get_clocks tck] -to [get_clocks clk] $core_period
 set_false_path -hold -from [get_clocks tck] -to [get_clocks clk]
 set_max_delay -ignore_clock_latency -from [get_clocks clk] -to [get_clocks tck] $core_period

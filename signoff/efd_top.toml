@@ -90,4 +90,4 @@ reason = "the BIST run bit reaches clk through a two-flop synchronizer; test mod
 scheme = "synchroniser"
 from = ["*"]
 to = ["u_sync_bist_status.meta*"]
-reason = "the BIST done, fail and cycle count bits reach tck through two-flop synchronizers and are static when the TAP captures them"
+reason = "the BIST status bits reach tck through two-flop synchronizers; the fail bits and cycle count are final two clk edges before the done bits show, so a capture that sees the done bits set sees the final status, which then stays static"
