@@ -194,8 +194,14 @@ proc clock_hold_uncertainty {} {
 # Hold and setup misses are repaired in place: repaired and moved cells lose their wires, which are routed
 # again from incremental guides, and the fillers come back afterwards. The repair keeps setup slack in hand,
 # since the rerouted nets have cost up to 30 ps of setup; a round that still misses is followed by another.
+# Hold was repaired before routing only where it missed, so the first round also runs when hold slack is
+# under the ECO's margin, as the partition's ECO does.
 set eco_setup_margin 15
-for {set round 1} {$round <= 3 && ([worst_slack -max] < 0 || [worst_slack -min] < 0 || [rule_misses] > 0)} {incr round} {
+proc eco_round_needed {round} {
+  set hold_floor [expr {$round == 1 ? $::env(ECO_HOLD_MARGIN) : 0}]
+  return [expr {[worst_slack -max] < 0 || [worst_slack -min] < $hold_floor || [rule_misses] > 0}]
+}
+for {set round 1} {$round <= 3 && [eco_round_needed $round]} {incr round} {
   set before {}
   foreach inst [$block getInsts] {
     dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
@@ -253,5 +259,5 @@ for {set round 1} {$round <= 3 && ([worst_slack -max] < 0 || [worst_slack -min] 
   puts "eco: after timing round $round, [slack_line]"
 }
 if {$round == 1} {
-  puts "eco: timing met on extracted wires, nothing to repair"
+  puts "eco: timing met on extracted wires with the hold margin, nothing to repair"
 }
