@@ -45,7 +45,10 @@
       "+test=registers",
       "+test=bist",
       "+test=directed",
-      "+test=model"
+      "+test=model",
+      "+test=tap_reset",
+      "+test=reset_steering",
+      "+test=notice_holds"
     ]
   },
   "spec": "doc/plan.rst",

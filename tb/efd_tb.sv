@@ -556,6 +556,9 @@ module efd_tb;
 
     // outputs are judged once the reset has acted at an edge
     if (sb != null && edge_number > 2) begin
+      // decisions in flight are dropped as soon as rst_n falls, so none is expected at this edge
+      if (!rst_n)
+        sb.core_reset();
       sb.check_outputs(edge_number, steer_valid, steer_bulk, steer_flow, steer_tag);
       for (int k = 0; k < LANES; k++)
         if (expected_queue.exists(edge_number * LANES + k)) begin
@@ -566,9 +569,7 @@ module efd_tb;
           expected_queue.delete(edge_number * LANES + k);
           expected_what.delete(edge_number * LANES + k);
         end
-      if (!rst_n) begin
-        sb.core_reset();
-      end else begin
+      if (rst_n) begin
         if (!sb.banks_enabled && desc_ready === 4'hF)
           sb.enable_banks();
         // deq_ready falls with the run bit and desc_ready an edge later, at which the partitions sample it
@@ -3127,6 +3128,306 @@ module efd_tb;
     $display("model trace: %0d decisions compared, %0d differ", model_outputs, model_mismatches);
   endtask
 
+  // tms from Run-Test/Idle to a state that is five tck cycles from Test-Logic-Reset
+  function automatic string tap_route(tap_state_t state);
+    case (state)
+      CAPTURE_DR: return "10";
+      SHIFT_DR: return "100";
+      PAUSE_DR: return "1010";
+      CAPTURE_IR: return "110";
+      SHIFT_IR: return "1100";
+      PAUSE_IR: return "11010";
+      default: return "";
+    endcase
+  endfunction
+
+  // tdi stays high, so that an Update-DR on the way loads the bit that was set
+  task automatic tap_walk(input tap_state_t state);
+    string route;
+    bit ignored;
+    route = tap_route(state);
+    for (int i = 0; i < route.len(); i++)
+      tap_step(route[i] == "1", 1, ignored);
+    @(negedge tck);
+    if (tap_state != state)
+      fail($sformatf("TAP walk ended in %s, expected %s", tap_state.name(), state.name()));
+  endtask
+
+  longint tck_edges = 0;
+
+  always @(posedge tck)
+    tck_edges++;
+
+  // tck stops low at the end of the fifth cycle
+  task automatic tms_high_five();
+    bit ignored;
+    repeat (5)
+      tap_step(1, 1, ignored);
+    tck_running = 0;
+    @(negedge tck);
+  endtask
+
+  // the first cycle after the restart still has tms high, and the second enters Run-Test/Idle
+  task automatic restart_tck();
+    bit ignored;
+    tck_running = 1;
+    tap_step(0, 0, ignored);
+  endtask
+
+  // cycles and partitions in which enq_out_data moved with no valid word, which only test mode allows
+  task automatic count_open_moves(input int cycles, output int moves);
+    logic [2047:0] previous;
+    moves = 0;
+    @(posedge clk);
+    previous = enq_out_data;
+    repeat (cycles) begin
+      @(posedge clk);
+      for (int k = 0; k < 4; k++)
+        if (enq_out_valid[k] === 1'b0 && enq_out_data[512*k +: 512] !== previous[512*k +: 512])
+          moves++;
+      previous = enq_out_data;
+    end
+  endtask
+
+  task automatic tap_reset_test_mode(input tap_state_t start);
+    bit [127:0] data;
+    int moves;
+    longint stopped_edges;
+    string what;
+    what = $sformatf("test mode, five tck cycles with tms high from %s", start.name());
+    tap_instruction(IR_TEST_MODE);
+    tap_shift_dr(1, 128'h1, data);
+    repeat (8)
+      @(posedge clk);
+    count_open_moves(32, moves);
+    if (moves == 0)
+      fail($sformatf("%s: test mode did not reach the core", what));
+
+    tap_walk(start);
+    tms_high_five();
+    stopped_edges = tck_edges;
+    // two synchronizer flops, the clock gate and two enqueue stages
+    repeat (8)
+      @(posedge clk);
+    count_open_moves(48, moves);
+    if (moves != 0)
+      fail($sformatf("%s: enq_out_data moved %0d times with no valid word while tck was stopped", what, moves));
+    else
+      $display("%s: test mode clear while tck is stopped", what);
+    if (tck_edges != stopped_edges)
+      fail($sformatf("%s: tck did not stop", what));
+
+    restart_tck();
+    check_idcode(what);
+    tap_instruction(IR_TEST_MODE);
+    tap_shift_dr(1, 128'h0, data);
+    if (data[0] !== 1'b0)
+      fail($sformatf("%s: TEST_MODE still reads 1", what));
+  endtask
+
+  task automatic tap_reset_bist_run(input tap_state_t start);
+    longint stopped_edges;
+    int waited;
+    string what;
+    what = $sformatf("BIST run bit, five tck cycles with tms high from %s", start.name());
+    set_bist_run(1);
+    wait_ready_low(what);
+    sb.bist_aborted();
+
+    tap_walk(start);
+    tms_high_five();
+    stopped_edges = tck_edges;
+    // the cleared run bit aborts the engines, and the ready outputs return after the sweep
+    waited = 0;
+    while (!(desc_ready === 4'hF && deq_ready === 2'b11) && waited < 400) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (desc_ready !== 4'hF || deq_ready !== 2'b11)
+      fail($sformatf("%s: desc_ready %b deq_ready %b for %0d cycles while tck was stopped", what, desc_ready,
+                     deq_ready, waited));
+    else
+      $display("%s: ready %0d cycles after tck stopped", what, waited);
+    if (tck_edges != stopped_edges)
+      fail($sformatf("%s: tck did not stop", what));
+
+    restart_tck();
+    check_idcode(what);
+    resume_after_sweep(what);
+  endtask
+
+  // Test-Logic-Reset within five tck cycles with tms high, from every state that is five cycles away
+  task automatic run_tap_reset();
+    tap_state_t test_mode_starts [6] = '{SHIFT_DR, PAUSE_DR, SHIFT_IR, PAUSE_IR, CAPTURE_DR, CAPTURE_IR};
+    tap_state_t run_starts [4] = '{SHIFT_DR, PAUSE_DR, SHIFT_IR, PAUSE_IR};
+    cycle_limit = 40000;
+    traffic_manager_on = 0;
+    enqueue_hold_checked = 0;
+    tap_reset();
+    foreach (test_mode_starts[i])
+      tap_reset_test_mode(test_mode_starts[i]);
+    foreach (run_starts[i])
+      tap_reset_bist_run(run_starts[i]);
+
+    // test mode was set, so a core reset comes before traffic
+    @(negedge clk);
+    rst_n = 0;
+    repeat (4)
+      @(posedge clk);
+    #(clk_high_ps * 0.6ps);
+    rst_n = 1;
+    epoch_base = 0;
+    epoch_start = edge_number;
+    epoch_length = EPOCH_LENGTH_RESET;
+    epoch_guard = 0;
+    wait_ready("core reset after test mode", 200);
+    enqueue_hold_checked = 1;
+    traffic_manager_on = 1;
+    fill_pool(256);
+    generator_rate = 100;
+    generator_mode = 1;
+    repeat (300)
+      @(posedge clk);
+    generator_mode = 0;
+  endtask
+
+  // core resets between edges with every lane busy
+  task automatic run_reset_steering();
+    real offsets [6] = '{0.1, 0.3, 0.45, 0.55, 0.7, 0.9};
+    bit [3:0] due;
+    int held;
+    int decisions;
+    cycle_limit = 10000;
+    fill_pool(256);
+    generator_rate = 100;
+    generator_mode = 1;
+    held = 0;
+    decisions = 0;
+    foreach (offsets[i]) begin
+      bit [3:0] taken [$];
+      repeat (60) begin
+        @(posedge clk);
+        taken.push_back(desc_valid & desc_ready);
+      end
+      #(offsets[i] * period_ns * 1ns);
+      rst_n = 0;
+      #1ps;
+      if (steer_valid !== 4'h0)
+        fail($sformatf("reset %0d: steer_valid %b after rst_n fell", i, steer_valid));
+      @(posedge clk);
+      due = taken[taken.size() - LATENCY - 1];
+      decisions += $countones(due);
+      held += $countones(steer_valid & due);
+      if (due == 0)
+        fail($sformatf("reset %0d: no decision was due at the first edge after rst_n fell", i));
+      if (steer_valid !== 4'h0)
+        fail($sformatf("reset %0d: steer_valid %b at the first edge after rst_n fell %.2f cycles after an edge", i,
+                       steer_valid, offsets[i]));
+      repeat (4)
+        @(posedge clk);
+      #(clk_high_ps * 0.6ps);
+      rst_n = 1;
+      epoch_base = 0;
+      epoch_start = edge_number;
+      epoch_length = EPOCH_LENGTH_RESET;
+      epoch_guard = 0;
+      wait_ready($sformatf("reset %0d", i), 200);
+    end
+    $display("steer_valid high at %0d of %0d lane edges with a decision due after rst_n fell", held, decisions);
+    generator_mode = 0;
+  endtask
+
+  // One lane decides on one flow-state macro at every edge, and other flows of that macro, each with one packet in
+  // the priority queue, send their notices. Each starvation hold must let a waiting notice issue, so the lane is
+  // held no more often than there are notices.
+  task automatic notice_holds_case(input int lane, input int half, input int notices);
+    bit [103:0] busy;
+    bit [103:0] waiting [$];
+    bit [73:0] mask;
+    bit [73:0] target;
+    longint first_edge;
+    longint hold_edges [$];
+    longint accept_offsets [$];
+    bit [1:0] taken;
+    string what;
+    string edges;
+    what = $sformatf("%0d notices on busy macro %0d", notices, 2 * lane + half);
+
+    // one priority packet each, on rows apart from the busy flow's
+    set_thresholds(1000, 32'hFFFF_FFFF);
+    traffic_manager_on = 0;
+    mask = '0;
+    mask[73:66] = '1;
+    target = '0;
+    target[73] = 1'(half);
+    target[72:66] = 7'd3;
+    busy = fresh_key(lane, mask, target);
+    for (int i = 0; i < notices; i++) begin
+      target[72:66] = 7'(9 * i + 12);
+      waiting.push_back(fresh_key(lane, mask, target));
+      push_descriptor(lane, waiting[i], 100);
+    end
+    wait_lanes_empty();
+    if (priority_queue.size() != notices)
+      fail($sformatf("%s: %0d packets in the priority queue", what, priority_queue.size()));
+
+    // the busy flow is heavy from its first packet, so it goes to bulk and sends no notice
+    set_thresholds(0, 32'hFFFF_FFFF);
+    for (int i = 0; i < 700; i++)
+      push_descriptor(lane, busy, 100);
+    repeat (LATENCY + 40)
+      @(posedge clk);
+
+    traffic_manager_on = 1;
+    first_edge = -1;
+    do begin
+      @(posedge clk);
+      taken = deq_valid & deq_ready;
+      if (taken != 0 && first_edge < 0)
+        first_edge = edge_number;
+      for (int j = 0; j < 2; j++)
+        if (taken[j])
+          accept_offsets.push_back(edge_number - first_edge);
+      if (first_edge >= 0 && desc_ready[lane] !== 1'b1)
+        hold_edges.push_back(edge_number - first_edge);
+      if (lane_queue[lane].size() == 0) begin
+        fail($sformatf("%s: the busy flow ended before the notices were seen through", what));
+        break;
+      end
+    end while (first_edge < 0 || edge_number < first_edge + 400);
+
+    edges = "";
+    foreach (accept_offsets[i])
+      edges = {edges, $sformatf(" %0d", accept_offsets[i])};
+    $display("%s: notices accepted at t +%s", what, edges);
+    edges = "";
+    foreach (hold_edges[i])
+      edges = {edges, $sformatf(" %0d", hold_edges[i])};
+    $display("%s: desc_ready[%0d] held low %0d times, at t +%s", what, lane, hold_edges.size(), edges);
+    if (accept_offsets.size() != notices)
+      fail($sformatf("%s: %0d notices accepted", what, accept_offsets.size()));
+    if (hold_edges.size() == 0)
+      fail($sformatf("%s: no starvation hold, so the notices never waited", what));
+    if (hold_edges.size() > notices)
+      fail($sformatf("%s: %0d starvation holds, more than the notices", what, hold_edges.size()));
+
+    // every notice has been applied, so each flow's next heavy packet finds count 0
+    wait_lanes_empty();
+    foreach (waiting[i])
+      push_descriptor(lane, waiting[i], 100);
+    wait_lanes_empty();
+    foreach (waiting[i])
+      expect_decision(key_flow(lane, waiting[i]), 1, $sformatf("%s, flow %0d after its notice", what, i));
+  endtask
+
+  task automatic run_notice_holds();
+    cycle_limit = 20000;
+    notice_holds_case(0, 1, 1);
+    notice_holds_case(1, 0, 3);
+    notice_holds_case(2, 1, 6);
+    notice_holds_case(3, 0, 10);
+  endtask
+
   initial begin
     if (!$value$plusargs("test=%s", test_name))
       test_name = "workload";
@@ -3150,6 +3451,9 @@ module efd_tb;
       "bist": run_bist();
       "directed": run_directed();
       "model": run_model();
+      "tap_reset": run_tap_reset();
+      "reset_steering": run_reset_steering();
+      "notice_holds": run_notice_holds();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
