@@ -411,9 +411,11 @@ table points.
    * - Send one notice for each packet that leaves the priority queue, carrying the flow index that
        ``steer_flow`` gave it, and none for the bulk queue.
      - Dequeue notices
-   * - Send every bulk packet within one epoch of its decision.
+   * - Send every bulk packet within one epoch of its decision, at the shortest ``EPOCH_LENGTH`` in force
+       since the decision.
      - Core reset
-   * - Before BIST, present no descriptor or notice for 16 cycles and drain the priority queue.
+   * - Before BIST, present no descriptor or notice for 16 cycles, drain the priority queue, and drain the
+       bulk queue or accept the overtaking.
      - BIST
    * - When asserting ``rst_n``, flush the priority queue and discard notices not yet accepted, and flush
        the bulk queue too or accept that a flow can overtake its own bulk packets.
@@ -480,7 +482,8 @@ A March C- engine in each partition tests its six macros in parallel, and one at
 flow-state macros. All five are started and read through the TAP:
 
 1. Make sure that the traffic manager has presented no descriptor or notice for 16 cycles and has drained its
-   priority queue.
+   priority queue. It must also have drained its bulk queue, or accept that a flow's next packets can overtake
+   its own bulk packets.
 2. Load ``MBIST_RUN`` with 1. Once the run bit reaches ``clk``, ``deq_ready`` falls and ``desc_ready``
    follows a cycle later.
 3. Read ``MBIST_STATUS`` until the five done bits are set. The status is static once they are, and holds the
@@ -488,10 +491,11 @@ flow-state macros. All five are started and read through the TAP:
 4. Load ``MBIST_RUN`` with 0. The tables were swept as soon as the engines stopped, and the ready outputs
    return once the run bit is clear and the sweep has ended.
 
-A complete run shows a count of 770 ``clk`` cycles, against the specification's 20,000. At 1.2 GHz that is
-0.64 us, about 32 ``tck`` cycles. The testbench reads the status every 400 ``clk`` cycles. A TAP reset aborts a
-run and is followed by the sweep. The registers, counters and epoch are kept through BIST. All 32 macros pass
-on the routed netlists of both levels (``make checks``, bist-netlist, release 1.1).
+A complete run shows a count of 770 ``clk`` cycles, or 771 when a core reset restarted the run, against the
+specification's 20,000. At 1.2 GHz that is 0.64 us, about 32 ``tck`` cycles. The testbench reads the status
+every 400 ``clk`` cycles. A TAP reset aborts a run and is followed by the sweep. The registers, counters and
+epoch are kept through BIST. All 32 macros pass on the routed netlists of both levels (``make checks``,
+bist-netlist, release 1.1).
 
 Hand-off views
 ==============

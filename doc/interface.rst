@@ -176,17 +176,20 @@ must take each decision.
 ``desc_ready[k]`` is high when the core reset has been released, the tables have been swept, the BIST run bit is
 clear, no flow clear is in progress, and lane k is not held for a waiting notice. The hold lasts one cycle. It
 comes once a buffered notice has waited 128 cycles, and again every 16 cycles while it still waits, on the lane
-that owns that notice's macro. ``desc_ready`` follows these conditions through one register, so it falls and
-rises a cycle after them. Only the core reset drops it at once.
+that owns that notice's macro. Buffered notices of one lane that have waited equally long share their holds.
+``desc_ready[k]`` is low at the 132nd ``clk`` edge after the edge that accepts the notice that opened the buffer
+entry, and at every 16th edge after that while the entry waits. ``desc_ready`` follows these conditions through
+one register, so it falls and rises a cycle after them. Only the core reset drops it at once.
 
 Each update is counted in its partition with the epoch of its descriptor, which is the value of the epoch
 counter in the cycle the descriptor is accepted. ``upd_epoch`` carries bits ``[7:0]`` of it, and the flow-state
 table uses bits ``[1:0]``. The decision follows "Euclase-EFD specification, Flow-state table". Packet and byte
 bits compare the counts after the update against ``PKT_THRESHOLD`` and ``BYTE_THRESHOLD`` (greater than).
 
-The epoch number advances by one every ``EPOCH_LENGTH`` cycles, counted from the release of the core reset. The
-same key on two lanes gives two flow indices and two flow-state entries, but one bucket in each stage. A
-descriptor or notice that is presented must be held unchanged until it is accepted.
+The epoch number advances by one every ``EPOCH_LENGTH`` cycles. With L for ``EPOCH_LENGTH``, ``EPOCH`` becomes 1 at
+the (L + 1)th ``clk`` edge after the first edge that samples ``rst_n`` high. The same key on two lanes gives two
+flow indices and two flow-state entries, but one bucket in each stage. A descriptor or notice that is presented
+must be held unchanged until it is accepted.
 
 Dequeue notices
 ---------------
@@ -194,7 +197,8 @@ Dequeue notices
 A notice is accepted at the edge at which ``deq_valid[j]`` and ``deq_ready[j]`` are both high. ``deq_flow``
 carries the flow index that ``steer_flow`` gave for the packet. The traffic manager sends one notice for each
 packet that leaves its priority queue and none for the bulk queue. Both ports share one buffer of 16 entries,
-in which the notices for one flow are merged into one entry with a 9-bit count.
+in which the notices for one flow are merged into one entry with a 9-bit count. Every accepted notice is applied
+within 386 ``clk`` edges of its acceptance, unless a core reset, a flow clear or BIST discards it first.
 
 ``deq_ready[j]`` is low while the core reset is applied or the BIST run bit is set, and falls at once with
 either. Through one register, it is also low until the tables have been swept, during a flow clear, while the
@@ -240,20 +244,22 @@ zero. ``wstrb`` is honoured per byte on RW registers and on ``CONTROL``. All res
 an unmapped address, where a read returns 0 with SLVERR (2'b10) and a write is ignored with SLVERR. The drop,
 notice-error and lost counters stop at 2^32 - 1.
 
-A write to ``EPOCH_LENGTH`` below 1,024 stores 1,024. Any write to it restarts the cycle count of the current
-epoch, and ``EPOCH`` then advances after the new length. A descriptor accepted after a threshold write's
-response uses the new threshold. One in flight at that moment uses either value.
+A write to ``EPOCH_LENGTH`` whose value, merged with the old one by its byte strobes, is below 1,024 stores 1,024.
+Any write to it restarts the cycle count of the current epoch. ``EPOCH`` then advances at the (L + 1)th ``clk``
+edge after the edge that accepts the write, and every L edges after that, with L the new length. A descriptor
+accepted after a threshold write's response uses the new threshold. One in flight at that moment uses either value.
 
-A flow clear holds both ready outputs low and sets ``STATUS[2]``. It waits 32 cycles, so that decisions already
-accepted finish, and then writes zeros over the flow-state table in 128 cycles, after which ``STATUS[2]`` falls.
-``STATUS[0]`` stays set throughout. The traffic manager must stop presenting descriptors at least 15 cycles
-before the clear is written, and must then drain its priority queue, because the outstanding counts are lost. A
-decision still in flight when the clear is written queues a packet whose notice finds count 0 after the sweep. A
-flow whose entry was bulk returns to priority after the clear, so the traffic manager must also drain its bulk
-queue first, or accept that the flow's next packets can overtake its own bulk packets. The counting table is not
-cleared, so a flow that is still heavy is sent to bulk again by its first decision after the sweep, which finds
-count 0. Notices that issue during the 32 cycles are applied and may be counted as notice
-errors, and notices still buffered when the sweep starts are discarded.
+A flow clear holds both ready outputs low and sets ``STATUS[2]``. ``deq_ready`` is low from the third ``clk`` edge
+after the edge that accepts the write, and ``desc_ready`` from the fourth. The clear waits 32 cycles, so that
+decisions already accepted finish, and then writes zeros over the flow-state table in 128 cycles, after which
+``STATUS[2]`` falls. ``STATUS[0]`` stays set throughout. The traffic manager must stop presenting descriptors at
+least 15 cycles before the clear is written, and must then drain its priority queue, because the outstanding
+counts are lost. A decision still in flight when the clear is written queues a packet whose notice finds count 0
+after the sweep. A flow whose entry was bulk returns to priority after the clear, so the traffic manager must also
+drain its bulk queue first, or accept that the flow's next packets can overtake its own bulk packets. The counting
+table is not cleared, so a flow that is still heavy is sent to bulk again by its first decision after the sweep,
+which finds count 0. Notices that issue during the 32 cycles are applied and may be counted as notice errors, and
+notices still buffered when the sweep starts are discarded.
 
 TAP
 ===
@@ -283,8 +289,10 @@ Status bits   Meaning
 
 The status layout follows from ``NUM_BANKS`` = 6. The done bits and the cycle count clear when the run bit
 falls, and the fail bits when the next run starts. The run bit and test mode reach ``clk`` through
-synchronizers, and the status is static when it is captured after the done bits are set. With test mode set, the
-reset synchronizers are bypassed and all clock gates are open. Functional traffic in test mode is not specified.
+synchronizers. The done bits are shown two ``clk`` edges after the fail bits and the cycle count are final, so the
+status is static when it is captured after the done bits are set. With test mode set, the reset synchronizers
+are bypassed and all clock gates are open. Functional traffic in test mode is not specified. After test mode has
+been set, a core reset must precede functional traffic.
 
 BIST
 ----
@@ -295,7 +303,8 @@ The tables are swept as soon as the engines stop, and ``STATUS[0]`` then rises e
 The ready outputs stay low until the run bit has been cleared and the sweep has ended. Decisions of descriptors
 in flight when the run starts, and notices still buffered, have undefined results. The registers, counters and
 epoch are kept. BIST must start only when the traffic manager has presented no descriptor or notice for 16
-cycles and has drained its priority queue.
+cycles and has drained its priority queue. Every entry is priority after BIST, so the traffic manager must also
+have drained its bulk queue, or accept that a flow's next packets can overtake its own bulk packets.
 
 Resets
 ======
@@ -307,12 +316,13 @@ reset. Any one reset can be asserted alone, in mid-traffic.
 Core reset
 ----------
 
-``rst_n`` low drops ``desc_ready`` and ``deq_ready`` in the cycle in which it is asserted, and holds
-``awready``, ``wready`` and ``arready`` low as well, because the registers are behind them. It clears the
+``rst_n`` low drops ``desc_ready``, ``deq_ready``, ``steer_valid``, ``bvalid`` and ``rvalid`` in the cycle in which
+it is asserted, and holds ``awready``, ``wready`` and ``arready`` low as well, because the registers are behind
+them. It clears the
 pipelines, the request queues, the notice buffer, the epoch counter, the counters and the configuration to its
 reset values. Descriptors and notices accepted before the reset are dropped, and ``steer_valid`` stays low until
-the decision of the first descriptor accepted after it. The AXI channel logic is reset with it, since its synchronizer is cleared by
-either reset, so an AXI transfer in progress is abandoned without a response.
+the decision of the first descriptor accepted after it. The AXI channel logic is reset with it, since its
+synchronizer is cleared by either reset, so an AXI transfer in progress is abandoned without a response.
 
 After ``rst_n`` is released the tables are swept in parallel over 128 cycles. ``desc_ready`` and ``deq_ready``
 rise within 200 cycles of the release, and the first descriptor, in the first cycle in which ``desc_ready`` is
@@ -324,7 +334,8 @@ it would be counted as a notice error. Every entry is priority after the reset, 
 overtake its own bulk packets unless the bulk queue is flushed too.
 
 A flow that has returned to priority after an idle epoch can overtake its own bulk packets if they are still
-queued, so the traffic manager must send every bulk packet within one epoch of its decision.
+queued, so the traffic manager must send every bulk packet within one epoch of its decision, at the shortest
+``EPOCH_LENGTH`` in force since the decision.
 
 The enqueue bus is not touched by the core reset. Its valid flops have no reset and are always clocked, so words
 keep passing two edges apart through the whole reset. After power-up ``enq_out_valid`` is unknown until two
@@ -407,6 +418,9 @@ order is free.
        counted at its edge.
    * - A flow clear written during a flow clear
      - The table is zero when ``STATUS[2]`` falls, either way.
+   * - A flow clear written while BIST tests the flow-state table, or while the table is swept after a core
+       reset or BIST
+     - Ignored. ``STATUS[2]`` stays clear, and the sweep leaves the table zero.
    * - A flow clear and buffered notices
      - Notices that issue during the 32-cycle wait are applied. Those still buffered when the sweep starts are
        discarded.

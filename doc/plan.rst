@@ -239,11 +239,15 @@ count of any entry can overflow.
 
 The macro has one write port, which a decision always takes. Each buffered notice for the row that a decision
 reads is folded into that decision's write and applied after the decision. A notice issues alone only in a cycle
-in which no decision uses its macro, and notices issue in any order. One flow at line rate, whose notices all
-hit its row, cannot starve the notice port. Notices for other rows of a busy macro are bounded as well. Once a
-buffered notice has waited 128 cycles, the top holds ``desc_ready`` of the lane that owns its macro low for one
-cycle, and again every 16 cycles while it still waits. The gap that this leaves in the lane's decisions lets the
-notice issue.
+in which no decision uses its macro, and notices that have waited less than 128 cycles issue in any order. One
+flow at line rate, whose notices all hit its row, cannot starve the notice port. Notices for other rows of a busy
+macro are bounded as well. Once a buffered notice has waited 128 cycles, the top holds ``desc_ready`` of the lane
+that owns its macro low for one cycle, and again every 16 cycles while it still waits. The gap that this leaves
+in the lane's decisions lets the notice issue. Notices that have waited that long issue oldest first, one in each
+gap of their macro, and a notice is not chosen again once an operation on its row has issued. A notice that waits
+alone on a busy macro is written 146 cycles after its acceptance. Behind up to 15 older notices of its macro,
+each taking one of its holds, it is written within 146 + 15 x 16 cycles, the bound that "Euclase-EFD interface,
+Dequeue notices" gives.
 
 Flow clear
 ----------
@@ -700,13 +704,14 @@ macro. The march is up(w0), up(r0,w1), up(r1,w0), down(r0,w1), down(r1,w0), down
 zeros and ones. Each element steps through one row a cycle. Where an element reads and writes, the read and
 the write of a row take the same edge, and the read relies on the macro returning the old data. The march takes
 6 x 128 = 768 cycles, and a complete run shows a cycle count of 770 in the status, against the specification's
-limit of 20,000 on the final netlist.
+limit of 20,000 on the final netlist. A run that a core reset restarted shows 771, because the partitions leave
+reset one edge after the top, whose counter starts first.
 
 BIST destroys both tables. ``desc_ready`` and ``deq_ready`` fall when the run bit reaches the core, and stay low
 until the run bit has been cleared and the zero sweep has run again. Each level sweeps its tables as soon as its
-engine stops. Updates and decisions in flight when BIST starts have undefined results. The traffic manager must
-drain the priority queue before BIST, because the outstanding counts are lost. A TAP reset during BIST aborts it
-and also ends with the sweep.
+engine stops. Updates and decisions in flight when BIST starts have undefined results. The outstanding counts
+are lost and every bulk flow returns to priority, so the traffic manager must prepare as "Euclase-EFD interface,
+BIST" requires. A TAP reset during BIST aborts it and also ends with the sweep.
 
 TAP
 ---
