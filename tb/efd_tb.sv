@@ -3337,95 +3337,115 @@ module efd_tb;
     generator_mode = 0;
   endtask
 
-  // One lane decides on one flow-state macro at every edge, and other flows of that macro, each with one packet in
-  // the priority queue, send their notices. Each starvation hold must let a waiting notice issue, so the lane is
-  // held no more often than there are notices.
-  task automatic notice_holds_case(input int lane, input int half, input int notices);
-    bit [103:0] busy;
-    bit [103:0] waiting [$];
+  // One flow of a lane decides on a flow-state macro at every edge. Other flows on other rows of that macro
+  // have one priority packet each, and their notices leave two an edge. Each can issue only in the gap of a
+  // hold, so no more holds may come than notices. With the early probe, a heavy decision of each flow follows
+  // as soon as there have been as many holds as notices.
+  task automatic run_notice_case(input int lane, input int side, input int notices, input bit early_probe);
     bit [73:0] mask;
     bit [73:0] target;
+    bit [103:0] busy;
+    bit [103:0] waiting [10];
+    int row;
     longint first_edge;
-    longint hold_edges [$];
-    longint accept_offsets [$];
-    bit [1:0] taken;
+    longint accepted_start;
+    longint counted;
+    longint holds [$];
+    bit probed;
     string what;
-    string edges;
-    what = $sformatf("%0d notices on busy macro %0d", notices, 2 * lane + half);
-
-    // one priority packet each, on rows apart from the busy flow's
-    set_thresholds(1000, 32'hFFFF_FFFF);
+    string arrivals;
+    string held;
+    what = $sformatf("%0d notices on macro %0d", notices, 2 * lane + side);
+    if (early_probe)
+      what = {what, " with the early probe"};
     traffic_manager_on = 0;
+    set_thresholds(1000, 32'hFFFF_FFFF);
     mask = '0;
     mask[73:66] = '1;
+    row = 32 * side + 11 * lane;
     target = '0;
-    target[73] = 1'(half);
-    target[72:66] = 7'd3;
+    target[73:66] = {1'(side), 7'(row)};
     busy = fresh_key(lane, mask, target);
     for (int i = 0; i < notices; i++) begin
-      target[72:66] = 7'(9 * i + 12);
-      waiting.push_back(fresh_key(lane, mask, target));
+      target[73:66] = {1'(side), 7'(row + 1 + i)};
+      waiting[i] = fresh_key(lane, mask, target);
       push_descriptor(lane, waiting[i], 100);
     end
     wait_lanes_empty();
-    if (priority_queue.size() != notices)
-      fail($sformatf("%s: %0d packets in the priority queue", what, priority_queue.size()));
+    for (int i = 0; i < notices; i++)
+      if (sb.flow_count(key_flow(lane, waiting[i])) != 1)
+        fail($sformatf("%s: flow %03h has count %0d before its notice", what, key_flow(lane, waiting[i]),
+                       sb.flow_count(key_flow(lane, waiting[i]))));
 
-    // the busy flow is heavy from its first packet, so it goes to bulk and sends no notice
+    // the busy flow is heavy from its first decision, so it sends no notice
     set_thresholds(0, 32'hFFFF_FFFF);
-    for (int i = 0; i < 700; i++)
-      push_descriptor(lane, busy, 100);
-    repeat (LATENCY + 40)
+    repeat (24) begin
+      while (lane_queue[lane].size() < 2)
+        push_descriptor(lane, busy, 100);
       @(posedge clk);
+      #1ps;
+    end
 
-    traffic_manager_on = 1;
+    accepted_start = accepted_notices;
+    counted = accepted_start;
     first_edge = -1;
-    do begin
+    probed = 0;
+    arrivals = "";
+    held = "";
+    traffic_manager_on = 1;
+    while (first_edge < 0 || edge_number < first_edge + 320) begin
       @(posedge clk);
-      taken = deq_valid & deq_ready;
-      if (taken != 0 && first_edge < 0)
-        first_edge = edge_number;
-      for (int j = 0; j < 2; j++)
-        if (taken[j])
-          accept_offsets.push_back(edge_number - first_edge);
-      if (first_edge >= 0 && desc_ready[lane] !== 1'b1)
-        hold_edges.push_back(edge_number - first_edge);
-      if (lane_queue[lane].size() == 0) begin
-        fail($sformatf("%s: the busy flow ended before the notices were seen through", what));
-        break;
+      #1ps;
+      if (accepted_notices != counted) begin
+        if (first_edge < 0)
+          first_edge = edge_number;
+        arrivals = {arrivals, $sformatf(" %0d at t+%0d", accepted_notices - counted, edge_number - first_edge)};
+        counted = accepted_notices;
+        // the traffic manager stops after these notices, so that a wrong decision cannot add one
+        traffic_manager_on = accepted_notices - accepted_start < notices;
       end
-    end while (first_edge < 0 || edge_number < first_edge + 400);
+      if (first_edge >= 0 && desc_ready[lane] !== 1'b1) begin
+        holds.push_back(edge_number + 1 - first_edge);
+        held = {held, $sformatf(" t+%0d", edge_number + 1 - first_edge)};
+      end
+      for (int k = 0; k < LANES; k++)
+        if (k != lane && desc_ready[k] !== 1'b1)
+          fail($sformatf("%s: desc_ready[%0d] low at edge %0d", what, k, edge_number + 1));
+      if (early_probe && !probed && holds.size() == notices) begin
+        for (int i = 0; i < notices; i++)
+          push_descriptor(lane, waiting[i], 100);
+        probed = 1;
+      end
+      while (lane_queue[lane].size() < 2)
+        push_descriptor(lane, busy, 100);
+    end
+    $display("%s: accepted%s, desc_ready[%0d] held at%s, %0d holds", what, arrivals, lane, held, holds.size());
+    if (accepted_notices - accepted_start != notices)
+      fail($sformatf("%s: %0d notices accepted", what, accepted_notices - accepted_start));
+    if (holds.size() == 0 || holds.size() > notices)
+      fail($sformatf("%s: %0d holds", what, holds.size()));
+    else if (holds[0] < 128)
+      fail($sformatf("%s: first hold %0d edges after the first notice", what, holds[0]));
 
-    edges = "";
-    foreach (accept_offsets[i])
-      edges = {edges, $sformatf(" %0d", accept_offsets[i])};
-    $display("%s: notices accepted at t +%s", what, edges);
-    edges = "";
-    foreach (hold_edges[i])
-      edges = {edges, $sformatf(" %0d", hold_edges[i])};
-    $display("%s: desc_ready[%0d] held low %0d times, at t +%s", what, lane, hold_edges.size(), edges);
-    if (accept_offsets.size() != notices)
-      fail($sformatf("%s: %0d notices accepted", what, accept_offsets.size()));
-    if (hold_edges.size() == 0)
-      fail($sformatf("%s: no starvation hold, so the notices never waited", what));
-    if (hold_edges.size() > notices)
-      fail($sformatf("%s: %0d starvation holds, more than the notices", what, hold_edges.size()));
-
-    // every notice has been applied, so each flow's next heavy packet finds count 0
+    // a heavy decision of each flow goes to bulk only once its notice is applied
     wait_lanes_empty();
-    foreach (waiting[i])
-      push_descriptor(lane, waiting[i], 100);
-    wait_lanes_empty();
-    foreach (waiting[i])
-      expect_decision(key_flow(lane, waiting[i]), 1, $sformatf("%s, flow %0d after its notice", what, i));
+    if (!early_probe) begin
+      for (int i = 0; i < notices; i++)
+        push_descriptor(lane, waiting[i], 100);
+      wait_lanes_empty();
+    end
+    for (int i = 0; i < notices; i++)
+      expect_decision(key_flow(lane, waiting[i]), 1, what);
+    clear_priority_queue();
   endtask
 
   task automatic run_notice_holds();
     cycle_limit = 20000;
-    notice_holds_case(0, 1, 1);
-    notice_holds_case(1, 0, 3);
-    notice_holds_case(2, 1, 6);
-    notice_holds_case(3, 0, 10);
+    run_notice_case(1, 1, 3, 0);
+    run_notice_case(0, 0, 1, 0);
+    run_notice_case(0, 1, 3, 1);
+    run_notice_case(2, 0, 6, 0);
+    run_notice_case(3, 1, 10, 0);
   endtask
 
   initial begin
