@@ -3345,7 +3345,7 @@ module efd_tb;
     bit [73:0] mask;
     bit [73:0] target;
     bit [103:0] busy;
-    bit [103:0] waiting [10];
+    bit [103:0] waiting [16];
     int row;
     longint first_edge;
     longint accepted_start;
@@ -3445,6 +3445,8 @@ module efd_tb;
     run_notice_case(0, 0, 1, 0);
     run_notice_case(0, 1, 3, 1);
     run_notice_case(2, 0, 6, 0);
+    // the twelve leave stale flows of the macro in buffer places that the ten do not take again
+    run_notice_case(3, 1, 12, 0);
     run_notice_case(3, 1, 10, 0);
   endtask
 
