@@ -8,13 +8,15 @@ serves four ingress pipelines and has its own ports, clocks, resets, TAP, scan p
 nothing is shared between the two copies inside the block.
 
 The ports, field layouts, registers and the behaviour of each reset are specified in "Euclase-EFD interface",
-and the design in "Euclase-EFD specification". This manual describes release 1.1. Release 1.0, whose outlines
-were larger, has its own manual in its commit, 8f2c812.
+and the design in "Euclase-EFD specification". This manual describes release 1.1 with the interface repairs
+that followed it, commit be9f8e5 (runs/interface_repairs.rst). Release 1.1 itself has its manual in commit
+bfb2688, and release 1.0, whose outlines were larger, in commit 8f2c812.
 
-Coordinates come from the routed DEFs of the release run of release 1.1, commit 6d0ec59
-(build/efd_top/final.def and build/efd_part/final.def, runs/release_1_1.rst). Sign-off figures come from the
-whole sign-off run of release 1.1 and the project's own figures from ``make checks`` on the same layouts. Every
-figure names the run that gave it.
+Coordinates come from the routed DEFs of the release run of be9f8e5 (build/efd_top/final.def and
+build/efd_part/final.def, runs/interface_repairs.rst). The repairs changed only the top's logic, so the
+partition's layout and figures are those of release 1.1, and the top's outline, pins and power grid are
+unchanged. Sign-off figures come from the whole sign-off runs of the repaired layouts and the project's own
+figures from ``make checks`` on them. Every figure names the run that gave it.
 
 Outline
 =======
@@ -28,7 +30,7 @@ efd_part    157.68 x 78.84        153.36 x 74.52, 2.16 um inside the die on each
 
 The origin of each level is its lower left corner. The long edges face north and south. Rows are 0.27 um high
 on a 0.054 um site. The partition's standard cells, tap cells and macros fill 52.1% of its core (whole sign-off
-run of release 1.1).
+run of the partition).
 
 Inside ``efd_top`` the partitions stand in a 2 x 2 array around a vertical spine, with the left column mirrored
 about the y axis so that every partition's west edge faces the spine.
@@ -173,28 +175,28 @@ Power and IR drop
 =========================================  ===========================  ========================================================
 Load                                       Power                        Run
 =========================================  ===========================  ========================================================
-``efd_part``, the bench's workload         29.2 mW                      whole sign-off run of release 1.1 (runs/release_1_1.rst)
-``efd_top`` with its partitions, the       164.8 mW, of which 134.0 mW  whole sign-off run of release 1.1
+``efd_part``, the bench's workload         29.2 mW                      whole sign-off run of the partition
+``efd_top`` with its partitions, the       165.7 mW, of which 134.0 mW  whole sign-off run of the repaired top
 bench's workload                           in partitions and macros
-``efd_part``, peak workload                43.5 mW                      ``make checks`` (ir-report), release 1.1
-``efd_top`` with its partitions, peak      204.2 mW                     same
+``efd_part``, peak workload                43.5 mW                      ``make checks`` (ir-report)
+``efd_top`` with its partitions, peak      204.3 mW                     same
 workload
-``efd_top`` at 1.25 times peak             255.3 mW, 365 mA at 0.70 V   1.25 times the row above
+``efd_top`` at 1.25 times peak             255.4 mW, 365 mA at 0.70 V   1.25 times the row above
 =========================================  ===========================  ========================================================
 
 The bench's workload is the +test=workload run of the testbench (3,840 ns at the typical corner, mode func).
 The peak figures use the specification's activity estimate, with data inputs toggling half the cycles. The chip
 carries two copies, so its load is twice each figure. The top's peak counts four partitions at 43.5 mW, eight
-flow-state macros at 2 mW and 14.2 mW of its own cells.
+flow-state macros at 2 mW and 14.3 mW of its own cells.
 
 =========================================  ==============================  =======  =========================================
 Drop                                       Value                           Limit    Run
 =========================================  ==============================  =======  =========================================
-``efd_part``, the bench's workload         0.197% VDD, 0.190% VSS          0.4%     whole sign-off run of release 1.1
-``efd_top``, the bench's workload          1.03% VDD, 1.02% VSS            2.0%     whole sign-off run of release 1.1
-``efd_part``, 1.25 times peak              0.321% VDD, 0.371% VSS          0.5%     ``make checks`` (ir-report), release 1.1
-``efd_top``, 1.25 times peak               1.100% VDD, 1.052% VSS          2.5%     same
-Both levels, 1.25 times peak               1.421% VDD, 1.423% VSS          3.0%     same
+``efd_part``, the bench's workload         0.197% VDD, 0.190% VSS          0.4%     whole sign-off run of the partition
+``efd_top``, the bench's workload          1.03% VDD, 1.02% VSS            2.0%     whole sign-off run of the repaired top
+``efd_part``, 1.25 times peak              0.321% VDD, 0.371% VSS          0.5%     ``make checks`` (ir-report)
+``efd_top``, 1.25 times peak               1.080% VDD, 1.018% VSS          2.5%     same
+Both levels, 1.25 times peak               1.401% VDD, 1.389% VSS          3.0%     same
 =========================================  ==============================  =======  =========================================
 
 The limits at 1.25 times peak are each level's share of the drop at peak (0.4% and 2.0%) times 1.25. The drop
@@ -218,8 +220,8 @@ The constraints declare ``axi_clk`` as a clock generated from the ``clk`` pin, s
 domains is timed as synchronous with the pins' edges coincident. Skew between the two pins was not allowed
 for in sign-off, and the crossing paths' own slack is not reported apart from the rest. The AXI4-Lite master
 must run on ``axi_clk``. Skew up to the top's worst hold slack over all paths cannot make a path between the
-domains fail, and larger skew was not analysed. That slack is 6.9 ps, with setup at +30.0 ps (whole sign-off
-run of release 1.1).
+domains fail, and larger skew was not analysed. That slack is 9.7 ps, with setup at +23.7 ps (whole sign-off
+run of the repaired top).
 
 Insertion delay
 ---------------
@@ -227,16 +229,16 @@ Insertion delay
 The insertion delays below are measured from each level's clock pins, with the driving cell that the constraints
 set on them, and come from build/efd_top/clock_report.txt and build/efd_part/clock_report.txt. The make targets
 ``efd_top-clock-report`` and ``efd_part-clock-report`` write them, and ``make signoff`` runs both at its end. The
-figures are from the layouts of the release run of release 1.1, commit 6d0ec59 (runs/release_1_1.rst).
+figures are from the repaired layouts of be9f8e5 (runs/interface_repairs.rst).
 Each corner gives the minimum, mean and maximum over the registers, and the spread (maximum less minimum) is
 listed for the slow, typical and fast corners in turn.
 
 ===================================  ===================  ===================  ===================  ================
 Sinks                                Slow (ps)            Typical (ps)         Fast (ps)            Spread (ps)
 ===================================  ===================  ===================  ===================  ================
-``efd_top``, ``clk`` registers       304.9, 336.5, 371.1  227.6, 249.7, 275.6  183.3, 201.6, 222.1  66.2, 48.0, 38.8
-``efd_top``, ``axi_clk`` registers   345.4, 346.9, 348.0  253.9, 255.0, 256.0  200.3, 201.2, 202.2  2.6, 2.1, 1.9
-``efd_top``, ``tck`` registers       151.0, 152.3, 153.7  115.0, 116.1, 117.7  94.5, 95.6, 97.6     2.7, 2.7, 3.2
+``efd_top``, ``clk`` registers       325.0, 353.1, 390.3  241.5, 262.2, 289.4  192.8, 211.0, 232.4  65.3, 47.9, 39.6
+``efd_top``, ``axi_clk`` registers   370.6, 371.8, 373.1  271.9, 273.5, 274.9  213.8, 215.7, 217.3  2.5, 3.0, 3.5
+``efd_top``, ``tck`` registers       143.8, 146.0, 150.8  110.2, 111.6, 115.3  91.2, 92.8, 95.9     7.0, 5.1, 4.8
 ``efd_part``, registers              152.3, 184.2, 205.7  113.7, 140.2, 155.1  91.8, 116.4, 127.1   53.4, 41.4, 35.3
 ``efd_part``, macro clock pins       190.1 to 202.9       145.0 to 153.4       119.5 to 126.2
 ===================================  ===================  ===================  ===================  ================
@@ -248,21 +250,21 @@ arrivals at the partitions' ``clk`` pins.
 ==========================  ==========  =============  ==========
 Pin                         Slow (ps)   Typical (ps)   Fast (ps)
 ==========================  ==========  =============  ==========
-``u_part0/clk``             164.8       123.6          100.2
-``u_part1/clk``             178.6       133.1          107.1
-``u_part2/clk``             181.2       136.4          110.8
-``u_part3/clk``             185.1       138.4          111.7
+``u_part0/clk``             185.9       140.4          113.9
+``u_part1/clk``             186.7       140.1          113.5
+``u_part2/clk``             177.8       133.9          108.3
+``u_part3/clk``             177.9       134.7          109.8
 ==========================  ==========  =============  ==========
 
 With the partition's own mean insertion delay added, the mean arrival at a partition's registers lies between
-12.5 ps (``u_part0``, slow corner) and 32.8 ps (``u_part3``, slow corner) after the top's mean. Every partition's
+8.9 ps (``u_part2``, slow corner) and 19.3 ps (``u_part0``, fast corner) after the top's mean. Every partition's
 registers are therefore clocked later than the top's. Flat timing covers the paths across the boundary (see
 "Partition budgets").
 
-On paths from ``clk`` to ``axi_clk`` registers the capturing registers are clocked 15.2 ps later than the
-launching ones at the slow corner, 7.6 ps later at the typical corner and 0.8 ps later at the fast corner. From
-``axi_clk`` to ``clk`` they are clocked 15.0 ps earlier at the slow corner, 7.5 ps earlier at the typical corner
-and 0.7 ps earlier at the fast corner. Both lie within the 30 ps that the specification sets.
+On paths from ``clk`` to ``axi_clk`` registers the capturing registers are clocked 21.4 ps later than the
+launching ones at the slow corner, 13.4 ps later at the typical corner and 6.6 ps later at the fast corner. From
+``axi_clk`` to ``clk`` they are clocked 18.7 ps earlier at the slow corner, 11.8 ps earlier at the typical corner
+and 5.3 ps earlier at the fast corner. Both lie within the 30 ps that the specification sets.
 
 Budgets and the mean clock arrival
 ----------------------------------
@@ -270,12 +272,12 @@ Budgets and the mean clock arrival
 A port budget is the delay outside the block, counted from the mean clock arrival at the block's registers.
 The constraints take that reference from the sign-off command's helper (``at_mean_arrival``). Before the
 clock tree it is the ideal clock. Once the tree is built it refers every input and output delay to the mean
-arrival at the registers of that clock, at each corner. At the top the mean arrival of ``clk`` is 336.5 ps
-after the pin edge at the slow corner, 249.7 ps at the typical corner and 201.6 ps at the fast corner (clock
-report above). Sign-off's timer reads 337.6 ps at the slow corner on the same layout (whole sign-off run of
-release 1.1).
+arrival at the registers of that clock, at each corner. At the top the mean arrival of ``clk`` is 353.1 ps
+after the pin edge at the slow corner, 262.2 ps at the typical corner and 211.0 ps at the fast corner (clock
+report above). Sign-off's timer reads 351.6 ps at the slow corner on the same layout (whole sign-off run of the
+repaired top).
 
-An input with a budget of 330 ps must therefore be valid no later than 330 ps after the mean arrival, 666.5 ps
+An input with a budget of 330 ps must therefore be valid no later than 330 ps after the mean arrival, 683.1 ps
 after the ``clk`` edge at the pin at the slow corner. Every minimum budget is 0, so an input must not change
 before the mean arrival, and an output is guaranteed not to change before it. The budgets hold as given when
 the chip's tree clocks the chip's own registers at the block's mean arrival, that is, when it reaches the
@@ -349,12 +351,12 @@ Scan          ``scan_en``                                                      h
 The partition table of "Euclase-EFD interface", derived in "Euclase-EFD specification, Clock trees and
 partition budgets", gives other values for several of these ports (``cfg_*`` 500, ``res_*`` 550, status 450,
 ``enq_in_*`` 450, ``enq_out_*`` 495 and ``scan_out`` 4,000). The partition was signed off with the values
-above in the whole sign-off run of release 1.1, with +31.4 ps of setup and +2.5 ps of hold. Its mean clock
+above in its whole sign-off run, with +31.4 ps of setup and +2.5 ps of hold. Its mean clock
 arrival there is 183.6 ps at the slow corner and 116.7 ps at the fast corner, and its port registers lie within
 31.0 ps of it. The earliest of them are in the first enqueue stage, which is clocked early on purpose
 (runs/part_cells.rst). Flat timing of both routed netlists with each copy's parasitics passes in every mode with
-+26.0 ps of setup and +4.4 ps of hold, so the difference does not reach the top's ports (``make checks``,
-flat-timing, release 1.1).
++16.4 ps of setup and +4.4 ps of hold, so the difference does not reach the top's ports (``make checks``,
+flat-timing, repaired layouts).
 
 Resets and start-up
 ===================
@@ -442,14 +444,15 @@ Scan
 
 A scan chain of ``efd_top`` runs from ``scan_in[i]`` through a top segment and a lockup latch into chain i mod 4
 of partition i div 4, and leaves that partition through a second lockup latch to ``scan_out[i]``. The figures
-are from the routed netlists (``make checks``, scan-part and scan-top, release 1.1).
+are from the routed netlists (``make checks``, scan-part and scan-top, repaired layouts).
 
 ==========  ======  ==================================================  ===============  =========================
 Level       Chains  Length (flops)                                      Lockup latches   Inversion
 ==========  ======  ==================================================  ===============  =========================
 efd_part    4       1,351, 1,350, 1,350, 1,350 (0.074% apart)           4                chain 0 inverts
-efd_top     16      1,756, or 1,757 in chain 4, a top segment of 405    68 at the top    chain 4 inverts
-                    or 406 and one partition chain (0.057% apart)
+efd_top     16      1,764, or 1,765 in chains 0, 4, 8 and 12, a top     101 at the top   chains 0, 4, 8 and 12
+                    segment of 414 and one partition chain (0.057%                       invert
+                    apart)
 ==========  ======  ==================================================  ===============  =========================
 
 Every scan flop passes its scan input to its output inverted, so a chain with an odd number of flops inverts, and
@@ -495,7 +498,7 @@ A complete run shows a count of 770 ``clk`` cycles, or 771 when a core reset res
 specification's 20,000. At 1.2 GHz that is 0.64 us, about 32 ``tck`` cycles. The testbench reads the status
 every 400 ``clk`` cycles. A TAP reset aborts a run and is followed by the sweep. The registers, counters and
 epoch are kept through BIST. All 32 macros pass on the routed netlists of both levels (``make checks``,
-bist-netlist, release 1.1).
+bist-netlist, repaired layouts).
 
 Hand-off views
 ==============
@@ -539,9 +542,9 @@ These figures rest on estimates:
 These items were not checked:
 
 - The sign-off command runs the DRC deck on a sample of windows, and markers in the rules that stock blocks
-  also break are not judged. In the whole sign-off run of release 1.1 the partition's deck covered 36 of its
-  128 windows and left 35,591 such markers, and the top's covered 160 of the die's 798 windows, the command's
-  default, and left 350,864 such markers.
+  also break are not judged. In the whole sign-off runs of the repaired layouts the partition's deck covered 36
+  of its 128 windows and left 35,591 such markers, and the top's covered 160 of the die's 798 windows, the
+  command's default, and left 351,860 such markers.
 - The register-file macro has no layout in the kit. The GDS holds it as an empty cell, and DRC and LVS took it
   as its LEF pins.
 - The kit has no antenna rules, so antennas were not checked.

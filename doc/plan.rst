@@ -128,9 +128,10 @@ levels then hold 176,113 placed cells, against 137,300 from trial synthesis and 
 were turned off was 64,162.
 
 Release 1.1 brings the partition to 23,315 cells after synthesis and 28,320 placed, and the top to 34,134 and
-47,152, or 160,232 placed cells over all levels (runs, "Release 1.1"). Register polarity written in the RTL,
+46,952, or 160,232 placed cells over all levels (runs, "Release 1.1"). Register polarity written in the RTL,
 hold repair only where it misses and with the kit's delay cells, and the removal of the top's series buffers
-made most of the difference.
+made most of the difference. The interface repairs after release 1.1 bring the top to 36,068 and 49,946, or
+163,226 placed cells over all levels (runs, "Interface repairs after release 1.1").
 
 Request queue
 -------------
@@ -736,10 +737,10 @@ wide with a spine of 100.9 um between them and two high with a channel of 11.34 
 After freeze, a change to the RTL needs a reason from a report, a review or a failing test, given in its commit
 message and in a record in runs/.
 
-Three changes have been made since freeze. The crossings report of the top's first sign-off showed the core reset
-reaching about 1,070 registers directly from ``rst_n``: synthesis had mapped the reset synchronizer's test bypass
-to a cell with a redundant term that the check reads pin by pin. The bypass is now written as an AO22 and an
-inverter from the kit and kept through synthesis, with the same function (runs, "Top closure").
+Four groups of changes have been made since freeze. The crossings report of the top's first sign-off showed the
+core reset reaching about 1,070 registers directly from ``rst_n``: synthesis had mapped the reset synchronizer's
+test bypass to a cell with a redundant term that the check reads pin by pin. The bypass is now written as an AO22
+and an inverter from the kit and kept through synthesis, with the same function (runs, "Top closure").
 
 The kit's flip-flops have only an inverted output, and synthesis keeps each register at the polarity that the
 RTL gives it, so a register that feeds only the next register or a port cost an inverter for each bit. The
@@ -752,6 +753,13 @@ fewer cells in each partition and 2,011 fewer at the top (runs, "Register polari
 The power breakdown at the bench's workload showed registers clocked in cycles in which they keep their value,
 so the clock gates of the section "Clock gating" were added after freeze, each with the power report as its
 reason (runs, "Power at the workload"). Every port behaves as before.
+
+After release 1.1 five faults at the top's ports were repaired, each against a rule of "Euclase-EFD interface"
+(runs, "Interface repairs after release 1.1"). The TAP clears test mode and the run bit at the edge that enters
+Test-Logic-Reset, ``steer_valid`` falls with the core reset, starved notices issue oldest first and never
+while their row is in flight, the AXI channel's registers take the AXI reset from one more flop, and the BIST
+done bits are shown two edges after the rest of the status is final. Three of them have a bench test that
+fails before the repair, and the other two are structural.
 
 Targets
 =======

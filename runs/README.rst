@@ -31,6 +31,9 @@ top, release 1.1 try   sign-off   +30.7       0            +1.9       not read  
 top, branches trimmed  sign-off   +27.8       0            +3.8       not read  0      6,754          release_1_1
 partition, hold cells  sign-off   +31.4       0            +2.5       not read  0      4,221          release_1_1
 top, hold cells        sign-off   +30.0       0            +6.9       not read  0      6,479          release_1_1
+top, notices in turn   sign-off   +1.1        0            +9.4       not read  -      not read       interface_repairs
+partition, unchanged   sign-off   +31.4       0            +2.5       not read  0      4,221          interface_repairs
+top, repaired          sign-off   +23.7       0            +9.7       not read  0      6,822          interface_repairs
 =====================  =========  ==========  ===========  =========  ========  =====  =============  ==========
 
 The rows from "partition, hold fixed" on come from sign-off runs limited to some checks (``--only``), in

@@ -14,6 +14,75 @@ The specification is doc/plan.rst, the ports and registers are in doc/interface.
 doc/design_review.rst. The RTL is frozen (doc/plan.rst, "RTL freeze").
 Chip integration of the hardened top is described in doc/integration.rst.
 
+## Release 1.1 with the interface repairs
+
+Commit be9f8e5 is release 1.1 with five faults of the top's RTL and the top's ECO margin repaired, and the top
+laid out again (runs/interface_repairs.rst). Five TCK cycles with TMS high clear test mode and the
+BIST run bit, `steer_valid` falls with a core reset, each starvation hold's gap issues a waiting notice and
+starved notices issue oldest first, an AXI reset reaches the AXI channel's registers at one `axi_clk` edge so
+that a write is taken whole or not at all, and the BIST done bits are shown two edges after the rest of the
+status is final. The bench has three new tests, each failing on release 1.1 and passing now. The partition's
+RTL and layout are unchanged. Scripts or patches of an ECO on the release database were not needed, since the
+top was laid out again from synthesis.
+
+From a clean checkout of be9f8e5 with an empty build folder, one call of `make signoff SIGNOFF_FLAGS=--release`
+built both levels to GDS and gave SIGNOFF PASS for `efd_part` (29 checks) and for `efd_top` (30 checks) in all
+four modes under the release bars, the project's own checks passed, and `make handoff` passed its read-back and
+pin checks, in 80 minutes in all. Its routed DEFs equal those of the working build, whose whole `--record` run
+renewed runs/signoff.csv. The figures below come from these runs. The cell count and the partition's
+utilization stay open in signoff/pending, as in release 1.1.
+
+| Figure | Aim | Release 1.1 | Repaired | Run |
+|---|---|---|---|---|
+| Placed cells, all levels | 160,000 at most | 160,232 (partition 28,320, top 46,952), open | 163,226 (partition 28,320, top 49,946), open | make checks (slvt-share) |
+| Partition die, utilization | smaller, 53% | 12,431 um2, 52.15%, open | unchanged, open | sign-off |
+| Top die, channel between partitions | smaller, 12 um at most | 76,275 um2, 11.88 um | unchanged | sign-off and top DEF |
+| Power, the bench's workload, all levels | lower | 164.8 mW | 165.7 mW | sign-off |
+| Power less sign-off's macro power | 106 mW at most | 96.4 mW (partition 16.39, top 30.81) | 97.3 mW (partition 16.39, top 31.73) | sign-off |
+| Core clock, slow corner, every mode | 833 ps | partition +31.4 ps, top +30.0 ps | partition +31.4 ps, top +23.7 ps | sign-off |
+| Hold, every corner and mode, 8 ps uncertainty | 0 ps | partition +2.5 ps, top +6.9 ps | partition +2.5 ps, top +9.7 ps | sign-off |
+| Flat timing across the hierarchy, every mode | met | setup +26.0 ps, hold +4.4 ps | setup +16.4 ps, hold +4.4 ps | make checks (flat-timing) |
+| Port registers from the mean clock arrival | 41.65 ps | partition 31.0, top 30.7 ps | partition 31.0, top 26.0 ps | sign-off |
+| Static IR drop, the bench's workload | 0.4% partition, 2% top | 0.20%, 1.03% | 0.20%, 1.03% | sign-off |
+| Static IR drop at 1.25 times peak, both levels | 3% | 1.42% VDD, 1.42% VSS | 1.40% VDD, 1.39% VSS | make checks (ir-report) |
+| SLVT share | 32% of cells | 16.6% partition, 19.0% all levels | 16.6% partition, 18.6% all levels | make checks (slvt-share) |
+| Scan chain lengths | within 2% | 0.074%, 0.057% | partition 4 chains of 1,350 to 1,351 (0.074%), top 16 of 1,764 to 1,765 (0.057%) | make checks |
+| BIST on the routed netlists | under 20,000 cycles | 770, 32 of 32 | 770, 32 of 32 | make checks |
+| Sustained rate, decision latency | 4 a cycle, 15 cycles | 4.000, 14 | 4.000, 14 | sign-off bench |
+| Notices a cycle, the bench's workload | reported | 1.749 | 1.821 | sign-off bench |
+| Every accepted notice applied | bounded | no bound | within 386 edges | derived in doc/plan.rst, "Dequeue notices" |
+| Coverage of lines and branches | 90% | partition 98.7, 98.2%; top 99.1, 95.1% | partition 98.7, 98.2%; top 99.5, 98.2% | sign-off |
+| Mutants caught | 26 of 30, 14 of 20 | partition 26, 17; top 27, 18 | partition 26, 17; top 26, 18 | sign-off |
+| Sign-off, both levels, release bars | SIGNOFF PASS | PASS, PASS | PASS, PASS | release run of be9f8e5 |
+
+### Open weaknesses
+
+- Placed cells over all levels are 163,226 against the aim of 160,000 (signoff/pending). Release 1.1 stood at
+  160,232 after three attempts (runs/release_1_1.rst, "Cells"), and the repairs added 2,994 at the top, most of
+  them the order of the 16 notice entries and the choice of the oldest starved notice.
+- The partition stands at 52.15% utilization, not 53% (signoff/pending). Its outline of 292 rows was sized
+  before the hold-cell change lowered its cell area by 1.9%, and 290 rows would give 53%. Resizing it changes the
+  top's outline and spine, and was not done.
+- Hold margins are thin: +2.5 ps in the partition and +9.7 ps at the top at sign-off, +4.4 ps in flat timing.
+  The partitions' registers are clocked 8.9 to 19.3 ps after the top's mean clock arrival, where the plan has
+  both sides of the boundary clocked together. Flat timing passes with that offset (doc/integration.rst).
+- The SLVT share is 16.6% in the partition, up from 11.6% before the hold-cell change of release 1.1.
+- The rtl check rests 47 of the partition's 5,401 registers and 308 of the top's 6,810 on 64 random runs of
+  20,000 cycles, not on a proof. The DRC deck ran on 36 of the partition's 128 windows and 160 of the top's 798,
+  the command's default sample.
+- Surviving mutants, within the bars: partition 13, 15, 22, 29, 93, 98 and 107, top 7, 13, 14, 25, 103 and
+  111 (release run). Partition 22 is a real fault in one bank's epoch copy that the bench misses, and top 25 needs a notice
+  entry taken again after a younger one, which no test arranges. Top 111 can never be caught: the check of a chosen
+  notice against the operations in flight on its macro (`folded` in rtl/efd_flow_notice.v) can no longer be
+  true, since the choice leaves those rows out, so that logic serves no function and is left to a later change.
+  This was reasoned from the RTL, not proved.
+- The AXI reset repair and the BIST status repair are structural: a simulation with ideal clocks cannot show
+  either fault, and none was run with delays.
+- The bench's runs took 35.4 s in all in the release run's top and 44.5 s in its partition run, which ran
+  beside other work, against the 40 s that sign-off advises.
+- Paths through the register-file macro and every power and IR figure that includes it are estimates, since its
+  view is typical only.
+
 ## Release 1.1
 
 Release 1.1 is commit 6d0ec59: the same function as release 1.0 in smaller outlines, with fewer cells and less
@@ -26,7 +95,7 @@ utilization. The work behind the release is in runs/area_power.rst and runs/rele
 
 | Figure | Aim | Release 1.0 | Release 1.1 | Run |
 |---|---|---|---|---|
-| Placed cells, all levels | 160,000 at most | 176,113 | 160,232 (partition 28,320, top 47,152), open | release run, make checks (slvt-share) |
+| Placed cells, all levels | 160,000 at most | 176,113 | 160,232 (partition 28,320, top 46,952), open | release run, make checks (slvt-share) |
 | Partition die, utilization | smaller, 53% | 12,602 um2, 53.13% | 12,431 um2, 52.15%, open | release run, sign-off |
 | Top die, channel between partitions | smaller, 12 um at most | 77,082 um2, 11.34 um | 76,275 um2, 11.88 um | release run, sign-off and top DEF |
 | Power, the bench's workload, all levels | lower | 180.3 mW | 164.8 mW | release run, sign-off |
@@ -54,32 +123,8 @@ capture registers are clocked about 24 ps early (runs/top_waste.rst); clock gate
 flops (runs/power.rst); and the outlines were sized for the cell area of the layouts before the hold-cell change
 and reviewed (doc/design_review.rst, "Review of the smaller outlines").
 
-### Open weaknesses of release 1.1
-
-- Placed cells over all levels are 160,232, 232 over the aim, after three attempts (signoff/pending,
-  runs/release_1_1.rst, "Cells"). Synthesis gives 127,500 of them and port buffers, clock trees and tie cells
-  about 10,200 more.
-- The partition stands at 52.15% utilization, not 53%. Its outline of 292 rows was sized before the hold-cell
-  change lowered its cell area by 1.9%, and 290 rows would give 53%. Resizing it changes the top's outline and
-  spine, and was not done (signoff/pending).
-- Hold margins are thin: +2.5 ps in the partition and +6.9 ps at the top at sign-off, +4.4 ps in flat timing.
-  The partitions' registers are clocked 12.5 to 32.8 ps after the top's mean clock arrival at the slow corner,
-  where the plan has both sides of the boundary clocked together. Flat timing passes with that offset
-  (doc/integration.rst).
-- The SLVT share rose from 11.6% to 16.6% in the partition with the hold-cell change, because setup repair
-  swapped more cells. Leakage is 5% of the partition's power less macros.
-- The rtl check rests 47 of the partition's 5,401 registers and 308 of the top's 6,678 on 64 random runs of
-  20,000 cycles, not on a proof. The DRC deck ran on 36 of the partition's 128 windows and 160 of the top's 798,
-  the command's default sample.
-- Surviving mutants, within the bars: partition 13, 15, 22, 29, 93, 98 and 107, top 5, 7, 14, 102 and 110, each
-  listed with what it changes in runs/power.rst. The bench is locked, so they have no better test. Partition 22
-  is a real fault in one bank's epoch copy that the bench misses.
-- CI (`make -k -j 3 ci`) passed from an empty build folder and HOME in a clean clone of bfb2688 in 12 minutes
-  48 s, within its 20-minute aim, on a machine with no other work. On commit 2614eba, with other work running, it
-  had taken about 21 minutes (runs/ci_time.rst), so its time depends on the machine's load.
-- The locked bench's runs take 46 s in all in sign-off's simulator, above the 40 s that it advises.
-- Paths through the register-file macro and every power and IR figure that includes it are estimates, since its
-  view is typical only.
+The open weaknesses of release 1.1 are those of the list above with release 1.1's figures, and are recorded in
+runs/release_1_1.rst.
 
 ## Release 1.0
 
@@ -133,7 +178,7 @@ budgets resolved to numbers, the chain-shift and BIST simulation logs on the rou
 1.25 times peak, the reports of the constraint read-back and the pin check, and a checksum list. Chip integration
 is described in doc/integration.rst.
 
-### Open weaknesses
+### Open weaknesses of release 1.0
 
 - Surviving mutants: partition 27, 29 and 107, top 15 and 105. Each is argued unobservable at the ports from
   the RTL and from simulations of scratch copies, without a proof (runs/mutant_survivors.rst).
@@ -181,8 +226,8 @@ on the RTL, the synthesized top and the routed netlists, scan shift through ever
 the BIST run on the routed netlists, the SLVT share, the IR report at 1.25 times peak, and flat timing of both
 routed netlists with each partition copy's parasitics in every mode at the slow and fast corners. It ends with
 both levels' clock reports and layout pictures. `SIGNOFF_FLAGS=--release` applies the release bars. From a
-clean checkout of release 1.1's commit it took 70 minutes, of which the build to GDS took about 4 minutes and
-the top's timing audits most of the rest.
+clean checkout of be9f8e5 it took 78 minutes, of which the build to GDS took about 7 minutes and the top's
+timing audits most of the rest, and `make handoff` 2 minutes more.
 
 `make handoff` writes the hand-off of both levels to build/handoff. The top's timing views are written, one
 corner a session as the partition's are, from sdc/efd_top_views.sdc, which reads the top's constraints without
