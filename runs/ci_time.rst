@@ -99,3 +99,10 @@ Release 1.1
 
 ``.ci/run`` was run on commit bfb2688 in a new clone with an empty build folder and HOME, with no other work on
 the machine. It passed in 12 minutes 48 s (real), 59 minutes 27 s of user time.
+
+Interface repairs
+-----------------
+
+``.ci/run`` was run on commit 772bf9f in a new clone with an empty build folder and HOME, with no other work on
+the machine. It passed in 12 minutes 36 s. The top's bench, coverage and mutants (front-top, 756 s) set the
+time, and the other lanes ended within 8 minutes.

@@ -215,10 +215,10 @@ partition's placement takes the other 8, the full build's count, and after it th
 remaining checks take 4 each. Each step writes its own log in build/ci/logs and prints the end of it when it
 fails. The other steps still run, and `make ci` then fails. Without `-j 3` the same steps run one after another.
 
-From an empty build folder and an empty HOME, `.ci/run` passed in 12 minutes 48 s in a clean clone of bfb2688
-with the machine otherwise idle. For release 1.0 it passed in 17 minutes, against
-36.5 minutes with the steps in sequence, on the same machine while other work was running on it
-(runs/ci_time.rst). The top's bench, coverage and mutants set the time.
+From an empty build folder and an empty HOME, `.ci/run` passed in 12 minutes 36 s in a clean clone of 772bf9f
+with the machine otherwise idle (runs/ci_time.rst). For release 1.0 it passed in 17 minutes, against 36.5
+minutes with the steps in sequence, on the same machine while other work was running on it. The top's bench,
+coverage and mutants set the time.
 
 `make signoff` builds both levels from the committed files to GDS and views, runs the sign-off command on each,
 one after the other on 15 cores, and then the project's own checks (`make checks`): the four-state reset check
